@@ -18,6 +18,12 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 set block [ord::get_db_block]
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.35
+# UPPER_DERATE derates M4 to M7 as well. The partition, which routes clean, derates M2 to M5 by 0.25, the
+# platform's own figure; at the top M4 to M7 ran at full capacity.
+set upper_derate [expr {[info exists ::env(UPPER_DERATE)] ? $::env(UPPER_DERATE) : 0}]
+if {$upper_derate > 0} {
+  set_global_routing_layer_adjustment M4-M7 $upper_derate
+}
 set congestion $build/6_grt_congestion.rpt
 file delete $congestion
 global_route -verbose -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion

@@ -34,9 +34,31 @@ source $::env(PROJECT_ROOT)/flow/grunion_bvh/corridors.tcl
 # Foot, hub and head are fenced for global placement only. The fences come off before repair and legalization,
 # so repeaters and resized cells are free to sit anywhere. The gaps between the fences take the top's own
 # glue and the repeaters of the north-south buses.
+#
+# HUB_FENCE selects the hub's place. With "clear", the default, the hub stands between the south partitions'
+# response pins and the channel, y 99.9 to 226.8 um, and the foot ends at the top of those pins, so that the band
+# where the north partitions' 1,536 response pins enter the spine on M4 and turn south (y 239 to 314 um) holds no
+# fenced cell. With "pins" the hub spans y 150.7 to 313.7 um, across the channel and that band, as up to run
+# top-64, where the router's second pass left 9,080 markers in the band y 160 to 280 um; with "clear" it left 3,623
+# between y 120 and 227 and 31 in the pins' band (run top-65).
+set hub_fence [expr {[info exists ::env(HUB_FENCE)] ? $::env(HUB_FENCE) : "clear"}]
+set south_top [microns [$south_west yMax]]
+switch -- $hub_fence {
+  pins {
+    set foot_top [expr {$foot + 2 * $quarter}]
+    set hub_box [list $spine_x0 [expr {$foot + 2.5 * $quarter}] $spine_x1 [expr {$north_y + 1.5 * $quarter}]]
+  }
+  clear {
+    set foot_top [expr {$foot + 1.5 * $quarter}]
+    set hub_box [list $spine_x0 $foot_top $spine_x1 $south_top]
+  }
+  default {
+    error "HUB_FENCE is $hub_fence, not pins or clear"
+  }
+}
 set regions [dict create \
-  foot   [list [list $spine_x0 $core_y0 $spine_x1 [expr {$foot + 2 * $quarter}]]] \
-  hub    [list [list $spine_x0 [expr {$foot + 2.5 * $quarter}] $spine_x1 [expr {$north_y + 1.5 * $quarter}]]] \
+  foot   [list [list $spine_x0 $core_y0 $spine_x1 $foot_top]] \
+  hub    [list $hub_box] \
   head   [list [list $spine_x0 [expr {$north_y + 2 * $quarter}] $spine_x1 $north_top] \
                [list [expr {$axis - 60}] $north_top [expr {$axis + 60}] $core_y1]]]
 
@@ -62,6 +84,7 @@ dict for {name boxes} $regions {
   }
   set group [odb::dbGroup_create $region $name]
   set count 0
+  set area 0.0
   foreach inst $block_insts {
     set inst_name [$inst getName]
     if {[dict exists $fenced $inst_name]} continue
@@ -70,6 +93,7 @@ dict for {name boxes} $regions {
         $group addInst $inst
         dict set fenced $inst_name 1
         incr count
+        set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
         break
       }
     }
@@ -77,7 +101,28 @@ dict for {name boxes} $regions {
   if {$count == 0} {
     error "region $name matched no cells"
   }
-  puts "REGION $name $count cells in $boxes"
+  set box_area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set box_area [expr {$box_area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  puts [format "REGION %s %d cells, %.1f um2 in %.1f um2, %s" $name $count [expr {$area / $dbu / $dbu}] \
+    $box_area $boxes]
+}
+
+# FOOT PADDING
+# The response select packs at the placement density between the south partitions' response pins, and after two
+# router passes its own nets held most of the markers there (run top-65: 5,511 in y 40 to 100 um, M2 end-of-line
+# keep-out first). FOOT_PADDING sites on each side of every fenced foot cell spread it, for global and detailed
+# placement alike.
+set foot_padding [expr {[info exists ::env(FOOT_PADDING)] ? $::env(FOOT_PADDING) : 0}]
+if {$foot_padding > 0} {
+  set padded 0
+  foreach inst [[$block findGroup foot] getInsts] {
+    dpl::set_padding_inst $inst $foot_padding $foot_padding
+    incr padded
+  }
+  puts "PADDING $foot_padding sites on $padded foot cells"
 }
 
 # GLOBAL PLACEMENT
