@@ -8,9 +8,11 @@ TOP_ROUTE_SCRIPTS := $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/load.tcl
 TOP_ROUTE_ENV := PROJECT_ROOT=$(CURDIR) ABSTRACT_DIR=$(CURDIR)/$(TOP_VIEWS) BUILD=$(TOP_DIR) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" TOP_SDC=$(CURDIR)/constraints/grunion_bvh.sdc QT_QPA_PLATFORM=offscreen
 
-# With TOP_ECO = 1 the fill stage takes the ECO's database instead of the router's.
+# With TOP_ECO = 1 the fill stage takes the ECO's database instead of the router's. The ECO's router session on the
+# routed top of run top-65 routed every net again over the existing wires (2.9 million markers at 60% of its first
+# pass) and was stopped, so the flow does without it for now.
 TOP_ECO ?= 0
-ECO_PASSES ?= 4
+ECO_PASSES ?= 10
 TOP_FILL_INPUT = $(if $(filter 1,$(TOP_ECO)),6_eco.odb,6_route.odb)
 
 .PHONY: top-cts top-taps top-grt top-route top-final top-final-taps top-gds
@@ -81,9 +83,10 @@ $(TOP_DIR)/6_grt.odb: $(TOP_STAMPS)/grt.md5
 	@if grep -q 'GRT-0113' $(TOP_LOGS)/6_grt.log; then echo "global route underflowed its resources (GRT-0113)"; \
 	  rm -f $@; exit 1; fi
 
-# Detailed routing stops after ROUTE_PASSES passes of the router, and a new bound reruns it. A second router
-# session on a routed database stopped with DRT-1231 (pins without access points), so all passes run in one.
-ROUTE_PASSES ?= 1
+# Detailed routing stops after ROUTE_PASSES passes of the router, and a new bound reruns it. The first three passes
+# route every net again and the later ones rip up around the markers, so the bound covers two of those; the ECO
+# stage continues from the routed database.
+ROUTE_PASSES ?= 5
 
 $(TOP_STAMPS)/route_passes: top-force-stamps
 	@mkdir -p $(@D)
@@ -95,7 +98,9 @@ $(TOP_DIR)/6_route.odb: $(TOP_STAMPS)/route.md5
 	  $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl > $(TOP_LOGS)/6_route.log 2>&1
 
 # ECO
-# Hold and slew repair on extracted wires and ECO_PASSES more router passes on the routed database, in one session.
+# Hold and slew repair on extracted wires and router passes up to pass ECO_PASSES on the routed database, in one
+# session. On a routed database the router's first three passes route only the nets without wires, and from the
+# fourth it rips up around the markers as before.
 
 $(TOP_STAMPS)/eco_passes: top-force-stamps
 	@mkdir -p $(@D)

@@ -79,3 +79,9 @@ bank-25,2026-12-23,069a330,bvh_bank,global route,-23.8,-620.9,,1867,,954.8,6457,
 bank-26,2026-12-23,069a330,bvh_bank,global route,0.0,0.0,8.3,1074,,1096.0,7750,staggered columns trial on 82.944 x 190.08 um with gaps of 5.3/8.8/5.8 um in the column of words 0 and 3; route probe 10 overflows (WNS -5.8 TNS -15.5); 908 hold buffers at the tree then the flow's global route stopped at GRT-0116 with 1074 (fill over words 3 and 4); 1951 on 84.24 x 187.92 um; other probes 19 to 1705; floorplan check fails pin_edge of word 4 (8.34 um); WNS TNS hold of the clock tree stage; not routed; estimate
 top-63,2026-12-23,b6521a1,grunion_bvh,detailed route,,,,,15260,,,detailed route of the top-63 global route on 8 threads with a bound of 10 passes: pass 0 35081 violations (top-61: 123260) in 57 min; pass 1 15260 in 57 min; stopped in pass 2 since ten passes at that rate would not end within a working session; restarted as top-64
 top-64,2026-12-23,b6521a1,grunion_bvh,detailed route,,,,,15260,,,the global route of top-63 routed on 12 threads with a bound of 3 passes: pass 0 35081 in 34 min and pass 1 15260 in 42 min (the same counts as on 8 threads); peak 29.9 GB
+bank-27,2026-12-23,c8521c2,bvh_bank,final,3.2,0.0,3.8,0,0,1171.4,8093,bank-24 rebuilt from the committed files on a new machine (4 threads) in about 20 minutes to views and GDS; sign-off figures equal to bank-24 in every digit; SIGNOFF OPEN with 28 items passed and only the die-area goal open (the partition's pending row)
+top-63b,2026-12-23,c8521c2,grunion_bvh,clock tree,-76.4,-94925.7,10.0,,,7608.0,54362,top-63's flow rebuilt on the new machine on 8 threads: placement equal to top-63 in every digit (WNS -26.3; rsp_ready 266.0/272.6 ps inside); its tree with M4 to M7 also derated by 0.25 (global route trial top-63u) overflowed once and stopped; estimate
+top-65,2026-12-23,35df217,grunion_bvh,global route,-54.8,-58447.3,9.4,0,,7654.6,54810,hub fenced at y 99.9-226.8 um clear of the north pins' band (foot to 99.9) on 7 threads; placed WNS -1.4 (top-63: -26.3) rsp_ready 261.4/262.7 ps inside; tree WNS -59.6; global route no overflow; hub band y 160-280 M2 41.2% M3 54.2% M5 62.4% M7 40.1% (top-63: 62.3/66.5/69.9/49.2); band y 120-160 M3 73.6% M5 80.7%; 441 of 480 spans on M7 over a south partition; estimate
+top-65u,2026-12-23,35df217,grunion_bvh,global route,-67.0,-84506.1,-86.0,0,,7735.5,55899,trial: top-65's tree with M4 to M7 also derated by 0.25 (UPPER_DERATE); no overflow but M3 at 78.9% in y 120-160 and setup and hold worse after repair; not taken; estimate
+top-66,2026-12-23,35df217,grunion_bvh,global route,-55.6,-59499.2,9.8,0,,7654.8,54824,trial: top-65 with FOOT_PADDING=2 (two sites each side of the 11665 foot cells at legalization; global placement ignores per-cell padding) on 3 threads; global route use equal to top-65 within 1%; not routed; estimate
+top-65,2026-12-24,35df217,grunion_bvh,detailed route,,,,,1202,,,global route of top-65 on 12 threads with a bound of 5 passes in 79 min (peak 29.3 GB): 31151 / 12174 / 11459 / 2580 / 1202 violations; after pass 4: 845 in y 40-100 and 280 in y 0-40 (response select near the axis) 31 in y 120-160 and none in the north pins' band; M2 507 M3 265 M4 243

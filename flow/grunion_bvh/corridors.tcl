@@ -150,7 +150,8 @@ foreach pair $corridor_pairs {
       }
     }
     set name [$net getName]
-    set base "corridor_[string map {[ _ ] _ / _} $name]"
+    # The bus net's name carries escaped brackets; the escapes are dropped too, since a SPEF reader rejects them.
+    set base "corridor_[string map {\\\[ _ \\\] _ [ _ ] _ / _ \\ {}} $name]"
     set launch [odb::dbInst_create $block $launch_master ${base}_launch]
     set landing [odb::dbInst_create $block $landing_master ${base}_landing]
     set span [odb::dbNet_create $block ${base}_span]

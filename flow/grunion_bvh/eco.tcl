@@ -5,6 +5,28 @@ set build $::env(BUILD)
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M6-M7
 
+# NAMES
+# Corridor cells and nets of databases placed before the names were cleaned at placement keep the escapes of
+# the bus names (corridor_bank_node\_0\__span), which the SPEF reader rejects. They lose the backslashes here.
+set renamed 0
+foreach object [concat [$block getNets] [$block getInsts]] {
+  set name [$object getName]
+  if {[string match corridor_* $name] && [string first "\\" $name] >= 0} {
+    $object rename [string map {"\\" ""} $name]
+    incr renamed
+  }
+}
+puts "ECO $renamed corridor names without escapes"
+
+# The tree stages name a buffer's output net after the buffer, which leaves a SPEF reader unable to tell the net's
+# nodes from the buffer's pins.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+  }
+}
+
 # EXTRACTED TIMING
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -48,10 +70,16 @@ foreach inst $changed {
     }
   }
 }
+# Nets that the repair created have no wires yet.
 dict for {name net} $touched {
-  odb::dbWire_destroy [$net getWire]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
 }
-global_route -end_incremental
+# The incremental route counts the routed nets' guides against the gcells' capacity, which the spine's guides
+# exceed where the detailed router has already found room, so congestion does not stop it here.
+global_route -end_incremental -allow_congestion
 puts "ECO [llength $changed] cells added or resized, [dict size $touched] nets rerouted"
 
 # DETAILED ROUTE

@@ -32,13 +32,26 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # NET NAMES
-# The tree stages name a buffer's output net after the buffer, which a Verilog netlist does not allow.
+# The tree stages name a buffer's output net after the buffer, which a Verilog netlist does not allow, and which
+# leaves a SPEF reader unable to tell the net's nodes from the buffer's pins.
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$block findInst $name] ne "NULL"} {
     $net rename ${name}_net
   }
 }
+
+# Corridor cells and nets of databases placed before the names were cleaned at placement keep the escapes of the
+# bus names (corridor_bank_node\_0\__span), which the SPEF reader rejects.
+set renamed 0
+foreach object [concat [$block getNets] [$block getInsts]] {
+  set name [$object getName]
+  if {[string match corridor_* $name] && [string first "\\" $name] >= 0} {
+    $object rename [string map {"\\" ""} $name]
+    incr renamed
+  }
+}
+puts "NAMES $renamed corridor names without escapes"
 
 write_db $build/6_final.odb
 write_def $build/6_final.def
