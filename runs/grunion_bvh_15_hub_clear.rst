@@ -127,3 +127,39 @@ the count. Their setup and hold figures are therefore not figures of the extract
 SPEF onto the Verilog netlist, where every loaded driver is annotated (it checks this), and ``signoff run``
 extracts for itself. The tap report's arrivals at the four partition taps run on the H-tree's own nets, which
 carry no divider; its insertion and skew to the spine's flops may rest partly on unannotated leaf nets, which was not checked.
+
+Fill, GDS and sign-off of the five-pass route
+---------------------------------------------
+
+The fill stage, extraction, the GDS with the partition in all four copies and the tap report ran on the router's
+database, and ``signoff run`` ran on it in full (``-D top_dir=build/top65``, three jobs, about 75 minutes):
+
+- Setup at SS -88.6 ps on 1,992 endpoints (top-61: -131.5 ps on 2,320); output setup now passes. The worst path
+  is ``tu1_rsp_ready`` into a response register: 293 ps inside, with the register's clock 65.5 ps before the
+  ports' mean arrival, from which the 613 ps input delay counts. Register to register, flat timing (flat-05) gives
+  -57.5 ps into ``u_core_ctrl/miss_events``, -51.1 ps into the park table and -49.7 ps into the lookup's compare.
+- The router's check finds 1,172 violations (top-61: 96,491), 825 of them between y 40 and 100 um and 301 below
+  y 40 um, 364 of them shorts; 36 sit at the die's north and south edges, between the pins and the rails' stacks.
+  LVS finds 111 shorts (top-61: 2,339), and the wells item passes: the tap master swap of the fill stage cured the
+  2,324 untapped n-wells.
+- The IR drop is 8.17% VDD and 5.44% VSS, to the digit that of top-61 with its 2,339 shorts. The worst node is
+  ``u_bank3``'s terminal, a single node on M1 at the partition's centre where the solver draws its 34.2 mW; the
+  worst spine cell drops 2.26% (``output1726``, 15.8 mV).
+- Slew: 150 pins over 320 ps, the worst at corridor landing buffers (563.3 ps at SS). The global route took those
+  spans from the launch buffer back into the spine and down it on M5 (``corridor_bank_node_63__span``: about
+  206 um of M5 at x 96 um), a few microns shorter than the straight path over the partition on M7.
+- Equivalence, the RTL match, bench, coverage, gate simulation, crossings, clocks, constraints, exceptions, corners,
+  parasitics, power, placement, macros and the grid pass.
+
+Tap report and flat timing: spread 10.1 and 8.2 ps at SS and FF, insertion up to 479.3 ps (a partition flop) at
+SS, boundary skew 81.8 ps; hold +6.8 ps at SS and +2.6 ps at FF; every crossing of a partition boundary met at both
+corners. The own checks (``make -k checks`` on the final database) all pass but the partition's utilization.
+
+Spans on M6 and M7 (top-67)
+---------------------------
+
+``global_route.tcl`` now marks the 480 spans as clock nets while it routes, so that they take the clock nets'
+layer range, M6 and M7, and marks them as signal nets again before it writes the database. On top-65's tree the
+spans with a vertical guide of more than 20 um on M2 to M5 in the spine fell from 62 to 47, and their M5 guides from
+11,128 to 8,115 um; timing and use stayed within 2 ps and 1% of top-65. The rest still run down the spine, so the
+marking is only part of a cure.

@@ -24,6 +24,25 @@ set upper_derate [expr {[info exists ::env(UPPER_DERATE)] ? $::env(UPPER_DERATE)
 if {$upper_derate > 0} {
   set_global_routing_layer_adjustment M4-M7 $upper_derate
 }
+# CORRIDOR SPANS ON M6 AND M7
+# The router took a span between its launch and landing buffers down the spine on M5 where that was shorter, so
+# that in run top-65 150 landing inputs saw up to 563 ps of slew. Marked as clock nets, which end here on buffer
+# inputs only, the spans take the clock nets' layer range, M6 and M7, and so the path over the partition. They
+# are signal nets again before the database is written.
+set corridor_spans {}
+foreach net [$block getNets] {
+  if {[string match corridor_*_span [$net getName]]} {
+    $net setSigType CLOCK
+    lappend corridor_spans $net
+  }
+}
+puts "CORRIDOR [llength $corridor_spans] spans on M6 and M7"
+proc corridor_spans_signal {} {
+  foreach net $::corridor_spans {
+    $net setSigType SIGNAL
+  }
+}
+
 set congestion $build/6_grt_congestion.rpt
 file delete $congestion
 global_route -verbose -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion
@@ -52,6 +71,7 @@ proc overflow_in {file} {
 set overflow [overflow_in $congestion]
 puts "GLOBAL ROUTE overflow $overflow"
 if {$overflow > 0} {
+  corridor_spans_signal
   write_db $build/6_grt.odb
   error "global route overflows $overflow times, so detailed routing is not run"
 }
@@ -73,4 +93,5 @@ global_route -end_incremental -congestion_report_file $build/6_grt_congestion_ti
 estimate_parasitics -global_routing
 check_placement -verbose
 report_stage $build/6_grt.rpt
+corridor_spans_signal
 write_db $build/6_grt.odb

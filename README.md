@@ -6,15 +6,17 @@ in four bank partitions of five 256x128 SRAMs, and answers two traversal units w
 miss. The partition `bvh_bank` is hardened once and placed four times, in mirrored pairs around a central spine
 that holds the request and response crossbar, the residency tables, the refill controller and the APB registers.
 
-![Routed top level (run top-61)](runs/grunion_bvh_route_top61.png)
+![Routed top level (run top-65)](runs/grunion_bvh_route_top65.png)
 
-The design is **not signed off**. The partition is signed off: its `signoff run` ends with SIGNOFF PASS on the routed
-database of run bank-24, and its figures are recorded in `runs/signoff.csv`. The top has been taken through GDS and
-a full `signoff run` once (run top-61), where the detailed router left 96,491 markers in the spine and DRC, LVS and
-the checks that rest on them failed. Every failed item stands in `signoff/pending` with its figure and cause. Runs
-top-63 and top-64 take part of the north partitions' responses over the south partitions on M7 and derate M2 and M3
-in global routing, which took the router's first pass from 123,260 violations to 35,081 and its second to 15,260.
-The RTL is frozen at commit ee12ca9.
+The design is **not signed off**. Every check of the partition passes on its routed database (run bank-24, rebuilt
+on a new machine as bank-27 with equal figures); its verdict is SIGNOFF OPEN because the die-area goal of the locked
+limits stands in `signoff/pending` with the partition's utilization. The top has been through GDS and a full
+`signoff run` twice. In run top-65 the hub stands clear of the band where the north partitions' response pins
+enter the spine, part of the north responses run on M7 over the south partitions, and five router passes leave
+1,202 violations (top-61: 123,260 after one pass). Its sign-off fails on setup at SS (-88.6 ps, the traversal ready
+inputs), the router's remaining markers (DRC, routing, 111 LVS shorts), the slew of corridor spans that the global
+route took down the spine, and the IR drop at the partitions' lumped terminals. Every failed item stands in
+`signoff/pending` with its figure and cause. The RTL is frozen at commit ee12ca9.
 
 ## Targets and results
 
@@ -33,18 +35,18 @@ The RTL is frozen at commit ee12ca9.
 | Partition DRC, LVS, routing, equivalence, gate simulation | clean | clean | bank-24 | met |
 | Partition hold buffers | under 10% of cell area | 7.1% (1,036 cells, 83.7 um2) | bank-22, own check | met |
 | Partition utilization | 54% | 46.4%; three arrangements at 54% overflow global route | bank-22; bank-23, bank-25, bank-26 | open, pending |
-| Top setup at SS, placed | WNS -47 ps or better at this stage | -26.3 ps | top-63, ee12ca9 | met at placement |
-| Top setup at SS, global route | 0 | -74.9 ps (park table to the lookup's new entry, 24 cells) | top-63 | open, estimate |
-| Top setup at SS, routed | 0 | -131.5 ps (2,320 endpoints), output setup -26.8 ps | `signoff run`, top-61 | open, pending, estimate |
-| Top hold at SS and FF, routed | 0 | +1.0 ps at FF | `signoff run`, top-61 | met, estimate |
-| Traversal ready inside the block | 613 ps outside | input setup -85.5 ps at SS; 266.0 and 272.6 ps inside at placement, and the response registers' clock 61.5 ps before the ports' mean arrival | `signoff run`, top-61; top-63 | open, estimate |
-| Top global route | no overflow | 0, with M3 at 62% in the spine's funnel band (96% in top-61) | top-63 | met |
-| Top detailed route, DRC, LVS | clean | 96,491 router violations, 7,140 DRC markers, 2,339 LVS shorts, 2,324 untapped n-wells (top-61); 15,260 violations after two router passes (top-63) | `signoff run`, top-61; top-63 | open, pending |
-| Top die area | 103,245 um2 at most (goal) | 116,470 um2 | top-61 | open, pending |
-| Tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | 0.7 ps, 450.4 ps, 70.3 ps at SS on extraction | top-61 tap report | met, estimate |
-| Flat timing across both levels | closed | SS func -131.5 ps, FF hold +1.0 ps, every crossing met at both corners | flat-04, on the routed top-61 | open, estimate |
-| Top IR drop | 2.5% | 8.17% VDD, 5.44% VSS on the routed top with shorts; 2.42% VDD on the spine's cells when placed | `signoff run`, top-61; ir-01 | open, pending, estimate |
-| SLVT share of cells | 35% at most | 21.2% partition, 20.0% top | bank-22, top-61 | met |
+| Top setup at SS, placed | WNS -47 ps or better at this stage | -1.4 ps | top-65, 35df217 | met at placement |
+| Top setup at SS, global route | 0 | -54.8 ps | top-65, 35df217 | open, estimate |
+| Top setup at SS, routed | 0 | -88.6 ps (1,992 endpoints, the traversal ready inputs); -57.5 ps register to register; output setup met | `signoff run`, top-65, 23c2fb4; flat timing flat-05 | open, pending, estimate |
+| Top hold at SS and FF, routed | 0 | +6.8 ps at SS, +2.6 ps at FF | flat-05, on the routed top-65 | met, estimate |
+| Traversal ready inside the block | 613 ps outside | input setup -88.6 ps at SS: 293 ps inside, with the capturing register's clock 65.5 ps before the ports' mean arrival | `signoff run`, top-65 | open, estimate |
+| Top global route | no overflow | 0; M3 at 54% and M5 at 62% in the hub's band (67% and 70% in top-63) | top-65 | met |
+| Top detailed route, DRC, LVS | clean | 1,202 router violations after five passes; DRC_FIGURE; 111 LVS shorts; no untapped n-well | `signoff run`, top-65 | open, pending |
+| Top die area | 103,245 um2 at most (goal) | 116,470 um2 | top-61, top-65 | open, pending |
+| Tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | 10.1 ps, 479.3 ps, 81.8 ps at SS (flat timing); the tap report gives 10.1 ps, 462.8 ps and 79.0 ps | flat-05 and the tap report of top-65 | met, estimate |
+| Flat timing across both levels | closed | SS func -96.0 ps, hold +6.8 ps at SS and +2.6 ps at FF, every crossing met at both corners | flat-05, on the routed top-65 | open, estimate |
+| Top IR drop | 2.5% | 8.17% VDD, 5.44% VSS at a partition's lumped terminal, equal in top-61 and top-65; 2.26% VDD at the worst spine cell | `signoff run`, top-65 | open, pending, estimate |
+| SLVT share of cells | 35% at most | 21.2% partition, 21.5% top | bank-22, top-65 | met |
 | Cells in all | about 89,000 planned | 57,847 at RTL freeze | top-53 synthesis | below plan |
 
 Figures at the top rest on the partition's views and on the SRAM's typical-only view, and are estimates. The
@@ -58,31 +60,34 @@ Closed:
   error, and each of the twelve fault variants gives a counterexample.
 - The RTL of both levels at full size, frozen, with the testbench passing every run and the throughput and latency
   met. Coverage runs in CI.
-- The partition: floorplan, grid, scan chains, clock tree, routing, GDS and views, signed off (SIGNOFF PASS, run
-  bank-24).
-- The top taken once from synthesis through the H-tree, global and detailed routing, fill, extraction and the GDS
-  (run top-61), with `signoff run` in both modes at every corner. Equivalence, the RTL match, gate simulation,
-  crossings, clocks, electrical, power and hold pass there.
+- The partition: floorplan, grid, scan chains, clock tree, routing, GDS and views. Every check of its `signoff run`
+  passes (runs bank-24 and bank-27); the die-area goal is open with its utilization, below.
+- The top taken from synthesis through the H-tree, global and detailed routing, fill, extraction and the GDS, with
+  `signoff run` in both modes at every corner (runs top-61 and top-65). Equivalence, the RTL match, gate simulation,
+  crossings, clocks, constraints, hold, output setup, power and the grid pass in top-65.
 - The routing plan of the spine (specification, section Routing plan), reviewed against the requirements (review
-  rows R4-1 to R4-10): 240 response bits of each north partition on M7 over the south partitions and M2 and M3
-  derated, with a global route without overflow (run top-63).
-- The cause of the untapped n-wells: the top placed other tap cells than the partition, so its well check did not
-  count the partition's taps. The fill stage now gives the top's taps the partition's master, and the wells item
-  passes on the layout of top-61 with the taps swapped (probe lvs-01).
+  rows R4-1 to R4-10), and the hub placed clear of the north partitions' response pins (run top-65): global route
+  without overflow, and the band where those pins enter the spine is clean after the router's second pass.
+- The untapped n-wells: the fill stage gives the top's taps the partition's master, and the wells item passes in
+  the full sign-off of top-65.
 - The tap report, flat timing on both extracted levels and the own checks (utilization, SLVT share, hold buffers,
-  channels and pin sides, scan shift, four-state, taps, flat timing). On the routed top of top-61 every own check
+  channels and pin sides, scan shift, four-state, taps, flat timing). On the routed top of top-65 every own check
   passes but the partition's utilization and flat timing's setup at SS, both listed below.
-- The hand-off views (`make handoff`, run handoff-01) and the integration notes.
+- The hand-off views (`make handoff`, run handoff-01, from top-61) and the integration notes.
 
 Open, listed in `signoff/pending` or in the runs table:
 
-- The top's detailed route. Two router passes leave 15,260 violations (runs top-63 and top-64), 9,080 of them in
-  the hub's band, and a third pass no longer lowered the count. DRC, LVS shorts, the IR drop and the router's own
-  check rest on it. The ECO stage (`make top-eco`) is written and has not run yet.
-- Top setup at SS: -131.5 ps routed in top-61; -74.9 ps on the global route of top-63, where the worst path is
-  24 cells of logic from the park table to the lookup with 84 ps of clock skew against it. The traversal ready
-  inputs miss input setup (-85.5 ps at SS in top-61), because the response registers' clock arrives 61.5 ps before
-  the ports' mean arrival, and the tu0 response outputs miss by -26.8 ps.
+- The top's detailed route: five router passes leave 1,202 violations (run top-65), most of them in the response
+  select near the spine's axis, so DRC, routing and 111 LVS shorts fail. The fifth pass still halved the count (2,580
+  to 1,202), and a longer bound has not been run to its end. The ECO stage routed every net again
+  over the existing wires and was stopped; the flow does without it for now.
+- Top setup at SS: -88.6 ps routed (top-65; top-61: -131.5 ps). The worst paths are the traversal ready inputs,
+  whose capturing registers' clock arrives 65.5 ps before the ports' mean arrival, and, register to register,
+  -57.5 ps into the core control's miss events and -51 ps into the park table and the lookup's compare.
+- The corridor spans that the global route took down the spine on M5: 150 pins over the 320 ps slew limit.
+- The top's IR drop at the partitions' lumped terminals (8.17%); the worst spine cell drops 2.26%.
+- The stages that read the top's SPEF into the database (ECO, final reports, tap report) leave most of the spine's
+  drivers unannotated; flat timing and `signoff run` are not affected.
 - The partition's 54% utilization and the die-area goals: three macro arrangements at 54% overflow global route.
 - The top's mutant bar: 25 of 30, and none of the five survivors can change an output.
 - The 14 asynchronously cleared synchronizer flops of the top are not scan flops, since no ASAP7 scan flop has an
