@@ -4,8 +4,8 @@ Partition budgets
 The bank partition ``bvh_bank`` is hardened once and placed four times around the spine, the west copies
 (``u_bank0``, ``u_bank2``) in R0 and the east copies (``u_bank1``, ``u_bank3``) in MY. Its SDC
 (``constraints/bvh_bank.sdc``) gives every port the time that the spine takes outside the partition, and all four
-copies share that one abstract. So each budget must hold for the worst of the four copies, and the partition is
-signed off against these budgets alone (run bank-24).
+copies share that one abstract. So each budget must hold for the worst of the four copies, and the partition's
+timing is judged against these budgets alone (runs bank-24 and bank-27).
 
 Clock reference
 ---------------

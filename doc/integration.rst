@@ -6,10 +6,12 @@ the bank partition ``bvh_bank`` around a central spine and connects to two trave
 APB master. These notes give what a chip team needs to place and connect it. The ports and their behaviour are
 specified in the note Interface, and the partition's port budgets in the note Partition budgets.
 
-The block is not signed off. The partition passes its sign-off (run bank-24). The top has been routed, extracted
-and written to GDS once (run top-61), and its sign-off fails on the detailed router's markers in the spine and on
-setup at SS. Figures at the top rest on the partition's views and on the SRAM's typical-only view, so every top
-figure below is an estimate.
+The block is not signed off. Every check of the partition passes (runs bank-24 and bank-27); its verdict is open
+on the die-area goal alone. The top has been routed, extracted and written to GDS twice (runs top-61 and top-65),
+and the sign-off of top-65 fails on setup at SS, on the detailed router's remaining markers in the response select
+and on the slew of corridor spans. Where a figure below names top-61, it has not yet been measured again on
+top-65. Figures at the top rest on the partition's views and on the SRAM's typical-only view, so every top figure
+below is an estimate.
 
 Hand-off views
 --------------
@@ -347,15 +349,29 @@ Sign-off
      - Verdict
      - What failed
    * - ``bvh_bank``
-     - bank-24
-     - SIGNOFF PASS
-     - nothing; antenna is not judged (the kit has no antenna rules)
+     - bank-24, bank-27
+     - SIGNOFF PASS (bank-24), SIGNOFF OPEN (bank-27)
+     - nothing in bank-24; in bank-27 only the die-area goal, which the locked limits gained after bank-24 and
+       which stands in the pending list; antenna is not judged (the kit has no antenna rules)
+   * - ``grunion_bvh``
+     - top-65
+     - SIGNOFF FAIL
+     - setup at SS (-88.6 ps at the traversal ready inputs, 1,992 endpoints), slew (150 pins, corridor spans),
+       routing (1,172 violations), DRC (265 markers in 16 rules on 245 of 1,222 windows, 124 of them M6 wider than 640 nm
+       beside the north-west partition's spine edge), LVS (111 shorts), IR drop (8.17%), the record of figures
    * - ``grunion_bvh``
      - top-61
      - SIGNOFF FAIL
      - setup at SS (-131.5 ps in the lookup, 2,320 endpoints), output setup at SS (-26.8 ps, 34 endpoints),
        routing (96,491 violations), DRC (7,140 markers), LVS (2,339 shorts, 2,324 untapped n-wells), IR drop
        (8.17%), mutants (25 of 30), the record of figures
+
+In top-65 equivalence, the RTL match, bench, coverage, gate simulation, crossings, clocks, constraints, exceptions,
+corners, parasitics, power, placement, macros, the grid, mutants (26 of 30, control 20 of 20), hold and output
+setup pass, and the wells item of LVS passes. Flat timing across both levels (run flat-05) fails only setup at SS in ``func`` (-96.0 ps); hold is +6.8 ps
+at SS and +2.6 ps at FF, and every crossing of a partition boundary is met at both corners. The tap report's
+spread is 10.1 and 8.2 ps at SS and FF, and flat timing gives 479.3 ps of insertion and 81.8 ps of boundary skew at
+SS. The paragraph below is the record of top-61.
 
 At the top 23 checks pass, among them equivalence, the RTL match, gate simulation, crossings, clocks, electrical
 and power, and every hold item of the slack check passes (+1.0 ps at FF). The ASAP7 kit has no LVS deck, so LVS
@@ -419,14 +435,15 @@ copy, so coupling between the top's M6 and M7 wires and the partition's wires be
 What is open
 ------------
 
-- The top's detailed route: one router pass left 96,491 violations in two bands of the spine (top-61), and DRC,
-  LVS, the IR drop and the routing check fail on them. With the M7 corridors and the M2 and M3 derate two passes
-  leave 15,260 (top-63).
-- Setup at SS in the hub's lookup (-131.5 ps), at the traversal response outputs (-26.8 ps) and at the ready and
-  fill inputs (-85.5 and -24.2 ps), which leave the traversal ports no clock tolerance at SS.
-- The untapped n-wells on a full run with the fixed taps, and the M6 width markers over the partitions.
-- The top IR drop on a clean grid, with each partition's current spread over its supply straps.
+- The top's detailed route: five router passes leave 1,202 violations (top-65), most of them in the response
+  select near the spine's axis, and the DRC, LVS (111 shorts) and routing checks fail on them.
+- Setup at SS: -88.6 ps at the traversal ready inputs, whose capturing registers' clock arrives 65.5 ps before the
+  ports' mean arrival, and -57.5 ps register to register in the hub (top-65, flat-05). The ready inputs leave the
+  traversal ports no clock tolerance at SS.
+- The slew of the corridor spans that the global route took down the spine on M5 (150 pins over 320 ps).
+- The M6 width markers beside the north-west partition's spine edge (124 in the DRC of top-65).
+- The top IR drop at the partitions' lumped terminals (8.17%), with each partition's current spread over its
+  supply straps not modelled; the worst spine cell drops 2.26%.
 - The partition's 54% utilization (46.4% built) and the die area that follows from it.
-- The top's mutant bar (25 of 30 caught against 26).
 - The SRAM's layout and its slow and fast timing, the via resistance in the handed-off parasitics, and a LEF and
   Liberty view of the whole block.

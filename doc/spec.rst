@@ -737,7 +737,11 @@ landed wires climb back from the foot strip to select gates at y 45 to 80, so th
 300 wires, which leaves about 2,500 against the 2,940 that the plan allows. The foot band (y 0 to 40) gains about
 200 landed wires. In the hub's band the vertical wires add up to 2,934 against 2,940, since the corridor bits
 still run in the spine from their pins down to the channel inside that band. The band therefore has no spare
-and is judged by its use at global route and by the router's markers there. The H-tree's branches run on M6 and
+and is judged by its use at global route and by the router's markers there. So the hub's cells stand between
+the top of the south partitions' response pins and the channel (y 99.9 to 226.8 um), and none stands in the band
+where the north partitions' response pins enter the spine (y 239 to 314 um). With the hub there, the spine's M3
+use between y 160 and 280 um at global route fell from 67% to 54%, and the router's second pass left 2,393 markers
+there against 9,080, and 31 between y 238 and 320 um (runs top-64 and top-65). The H-tree's branches run on M6 and
 M7 inside the spine and are among the wires counted. M5 and M7 are not derated, so the plan's bounds on them are
 read from the use report of each global route rather than enforced by it.
 

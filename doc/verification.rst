@@ -299,7 +299,7 @@ The same two sign-off runs give these results for coverage and mutants.
      - 26 of 26 (100%)
      - 90%
    * - mutants, all modules
-     - 25 of 30 caught (83.3%), fail
+     - 26 of 30 caught (86.7%)
      - 28 of 30 caught (93.3%)
      - 85%
    * - mutants, control logic
@@ -323,11 +323,11 @@ each with one fresh flag cut in another place. Two cut it in the first choice's 
 the bypass register is selected and once where the stale entry is left out. One cuts it where the second choice
 selects the bypass register at entry 5 of port 1, and one in the wake of entry 20 of port 1. Each copy failed the run.
 
-The full sign-off run on the routed top of top-61 (``signoff run signoff/grunion_bvh.toml --out
-build/signoff/grunion_bvh -j 12``, commit 921e15c) catches 25 of 30 in the draw over all modules, with the five
-survivors below, and stays below its bar (26), so it is listed as pending. Its control draw catches 20 of 20. A run
-of the same configuration with ``--only lock,design,bench,coverage,mutants`` set mutant 18 (the bank's read valid
-in reset) aside by rule and caught 26 of 30, but only the full run counts.
+The full sign-off run on the routed top of top-65 (``signoff run signoff/grunion_bvh.toml -D
+top_dir=build/top65 -j 3``, commit 23c2fb4) catches 26 of 30 in the draw over all modules and meets its bar (26):
+it set mutant 18 (the bank's read valid in reset) aside by rule and redrew it, and the four survivors are mutants
+4, 11, 20 and 23 below. Its control draw catches 20 of 20. The earlier full run on top-61 (commit 921e15c) caught
+25 of 30, with mutant 18 among its five survivors.
 
 Each survivor changes a value that no output reads in any state that the design can reach, so no test at the pins
 can catch it. The reasons follow, with the exact change of each mutant.

@@ -132,7 +132,9 @@ Fill, GDS and sign-off of the five-pass route
 ---------------------------------------------
 
 The fill stage, extraction, the GDS with the partition in all four copies and the tap report ran on the router's
-database, and ``signoff run`` ran on it in full (``-D top_dir=build/top65``, three jobs, about 75 minutes):
+database, and ``signoff run`` ran on it in full (``-D top_dir=build/top65``, three jobs; every group but the DRC
+had reported after 110 minutes, and the DRC was taken from a run of its own with ``--only drc`` and ten jobs, 34
+minutes):
 
 - Setup at SS -88.6 ps on 1,992 endpoints (top-61: -131.5 ps on 2,320); output setup now passes. The worst path
   is ``tu1_rsp_ready`` into a response register: 293 ps inside, with the register's clock 65.5 ps before the
@@ -142,12 +144,19 @@ database, and ``signoff run`` ran on it in full (``-D top_dir=build/top65``, thr
   y 40 um, 364 of them shorts; 36 sit at the die's north and south edges, between the pins and the rails' stacks.
   LVS finds 111 shorts (top-61: 2,339), and the wells item passes: the tap master swap of the fill stage cured the
   2,324 untapped n-wells.
+- DRC on 245 of the die's 1,222 windows: 265 markers in 16 rules (top-61: 7,140 in 24). Spacing and bends on M4 to
+  M7 and cuts V3 to V6 lie at the spine's axis between y 24 and 98 um and at the pins of the north and south
+  edges; 124 are M6 shapes wider than 640 nm at x 92 um, y 278 to 284 um, beside the north-west partition's spine
+  edge, the M6 width markers already seen over the partitions.
 - The IR drop is 8.17% VDD and 5.44% VSS, to the digit that of top-61 with its 2,339 shorts. The worst node is
-  ``u_bank3``'s terminal, a single node on M1 at the partition's centre where the solver draws its 34.2 mW; the
+  ``u_bank3``'s terminal, which the solver reports as one node on M1 at the partition's centre carrying its
+  34.2 mW; the
   worst spine cell drops 2.26% (``output1726``, 15.8 mV).
 - Slew: 150 pins over 320 ps, the worst at corridor landing buffers (563.3 ps at SS). The global route took those
   spans from the launch buffer back into the spine and down it on M5 (``corridor_bank_node_63__span``: about
   206 um of M5 at x 96 um), a few microns shorter than the straight path over the partition on M7.
+- Mutants: 26 of 30 caught, the bar, with mutant 18 set aside by rule and redrawn; control 20 of 20. The pending
+  row is removed.
 - Equivalence, the RTL match, bench, coverage, gate simulation, crossings, clocks, constraints, exceptions, corners,
   parasitics, power, placement, macros and the grid pass.
 
@@ -161,5 +170,7 @@ Spans on M6 and M7 (top-67)
 ``global_route.tcl`` now marks the 480 spans as clock nets while it routes, so that they take the clock nets'
 layer range, M6 and M7, and marks them as signal nets again before it writes the database. On top-65's tree the
 spans with a vertical guide of more than 20 um on M2 to M5 in the spine fell from 62 to 47, and their M5 guides from
-11,128 to 8,115 um; timing and use stayed within 2 ps and 1% of top-65. The rest still run down the spine, so the
-marking is only part of a cure.
+11,128 to 8,115 um; setup after repair came out 2.1 ps better (-52.7 ps) and the bands' use within 1.2 points
+of top-65. The rest still run down the spine, so the
+marking is only part of a cure. The detailed route of top-67 left 31,351 violations after its first pass (top-65:
+31,151) and was stopped in its second, to give the cores to the DRC of top-65.

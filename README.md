@@ -26,7 +26,7 @@ route took down the spine, and the IR drop at the partitions' lumped terminals. 
 | Hit throughput, bank-uniform | 1.5 nodes a cycle or more | 1.747 (1.661 with a fill streaming) | bench run workload, ee12ca9 | met |
 | Bench | every run passes | 12 of 12 | `signoff run`, top-61, bench of 1571437 on the RTL of ee12ca9 | met |
 | Line and branch coverage | 90% | 650 of 650 lines, 283 of 284 branches | `signoff run`, top-61 | met |
-| Mutants, top's draw | 26 of 30, 14 of 20 in control | 25 of 30, 20 of 20 | `signoff run`, top-61, and a mutants-only run with the bench of 4623e99 | open, pending (none of the five survivors can reach an output) |
+| Mutants, top's draw | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | `signoff run`, top-65, with the bench of 4623e99 | met |
 | Mutants, partition's draw | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run`, bank-24 | met |
 | Partition setup and output setup at SS | 0 | +3.2 ps and +3.4 ps | bank-24 (equal to bank-22), e5a00fb | met |
 | Partition hold at FF | 0 | +3.8 ps | bank-24 | met, less than flat timing's 4 to 6 ps |
@@ -41,7 +41,7 @@ route took down the spine, and the IR drop at the partitions' lumped terminals. 
 | Top hold at SS and FF, routed | 0 | +6.8 ps at SS, +2.6 ps at FF | flat-05, on the routed top-65 | met, estimate |
 | Traversal ready inside the block | 613 ps outside | input setup -88.6 ps at SS: 293 ps inside, with the capturing register's clock 65.5 ps before the ports' mean arrival | `signoff run`, top-65 | open, estimate |
 | Top global route | no overflow | 0; M3 at 54% and M5 at 62% in the hub's band (67% and 70% in top-63) | top-65 | met |
-| Top detailed route, DRC, LVS | clean | 1,202 router violations after five passes; DRC_FIGURE; 111 LVS shorts; no untapped n-well | `signoff run`, top-65 | open, pending |
+| Top detailed route, DRC, LVS | clean | 1,202 router violations after five passes; 265 DRC markers in 16 rules on 245 of the die's 1,222 windows; 111 LVS shorts; no untapped n-well | `signoff run`, top-65 | open, pending |
 | Top die area | 103,245 um2 at most (goal) | 116,470 um2 | top-61, top-65 | open, pending |
 | Tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | 10.1 ps, 479.3 ps, 81.8 ps at SS (flat timing); the tap report gives 10.1 ps, 462.8 ps and 79.0 ps | flat-05 and the tap report of top-65 | met, estimate |
 | Flat timing across both levels | closed | SS func -96.0 ps, hold +6.8 ps at SS and +2.6 ps at FF, every crossing met at both corners | flat-05, on the routed top-65 | open, estimate |
@@ -89,7 +89,6 @@ Open, listed in `signoff/pending` or in the runs table:
 - The stages that read the top's SPEF into the database (ECO, final reports, tap report) leave most of the spine's
   drivers unannotated; flat timing and `signoff run` are not affected.
 - The partition's 54% utilization and the die-area goals: three macro arrangements at 54% overflow global route.
-- The top's mutant bar: 25 of 30, and none of the five survivors can change an output.
 - The 14 asynchronously cleared synchronizer flops of the top are not scan flops, since no ASAP7 scan flop has an
   asynchronous reset.
 
@@ -132,7 +131,7 @@ project's sign-off. `build/` holds every result and may be a link to a cache fol
 | `make model`, `make model-faults` | The Murphi models and their fault variants (outside CI, a few minutes) |
 | `make bank-place`, `make bank-route`, `make bank-gds`, `make bank-views` | Partition flow stage by stage, and its views for the top |
 | `make top-place`, `make top-stitch`, `make top-cts`, `make top-route`, `make top-gds` | Top flow stage by stage |
-| `make top-eco` | ECO on the routed top: hold and slew repair on extracted wires and more router passes (`TOP_ECO=1` makes the fill stage take its result) |
+| `make top-eco` | ECO on the routed top: hold and slew repair on extracted wires and more router passes (`TOP_ECO=1` makes the fill stage take its result). Not in the default flow: on top-65 its router session routed every net again over the existing wires |
 | `make flat-timing`, `make top-ir`, `make checks` | Flat timing, the top IR estimate, the own checks |
 | `make handoff` | The hand-off views of both levels with their manifest, in `build/handoff` |
 
