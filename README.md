@@ -39,9 +39,10 @@ route took down the spine, and the IR drop at the partitions' lumped terminals. 
 | Top setup at SS, global route | 0 | -54.8 ps | top-65, 35df217 | open, estimate |
 | Top setup at SS, routed | 0 | -88.6 ps (1,992 endpoints, the traversal ready inputs); -57.5 ps register to register; output setup met | `signoff run`, top-65, 23c2fb4; flat timing flat-05 | open, pending, estimate |
 | Top hold at SS and FF, routed | 0 | +6.8 ps at SS, +2.6 ps at FF | flat-05, on the routed top-65 | met, estimate |
+| Top slew | 320 ps at most | 150 pins over, 563.3 ps at the worst corridor landing buffer | `signoff run`, top-65 | open, pending, estimate |
 | Traversal ready inside the block | 613 ps outside | input setup -88.6 ps at SS: 293 ps inside, with the capturing register's clock 65.5 ps before the ports' mean arrival | `signoff run`, top-65 | open, estimate |
 | Top global route | no overflow | 0; M3 at 54% and M5 at 62% in the hub's band (67% and 70% in top-63) | top-65 | met |
-| Top detailed route, DRC, LVS | clean | 1,202 router violations after five passes; 265 DRC markers in 16 rules on 245 of the die's 1,222 windows; 111 LVS shorts; no untapped n-well | `signoff run`, top-65 | open, pending |
+| Top detailed route, DRC, LVS | clean | 1,202 router violations after five passes, 1,172 in sign-off's routing check; 265 DRC markers in 16 rules on 245 of the die's 1,222 windows; 111 LVS shorts; no untapped n-well | `signoff run`, top-65 | open, pending |
 | Top die area | 103,245 um2 at most (goal) | 116,470 um2 | top-61, top-65 | open, pending |
 | Tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | 10.1 ps, 479.3 ps, 81.8 ps at SS (flat timing); the tap report gives 10.1 ps, 462.8 ps and 79.0 ps | flat-05 and the tap report of top-65 | met, estimate |
 | Flat timing across both levels | closed | SS func -96.0 ps, hold +6.8 ps at SS and +2.6 ps at FF, every crossing met at both corners | flat-05, on the routed top-65 | open, estimate |
