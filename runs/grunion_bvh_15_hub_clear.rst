@@ -110,7 +110,7 @@ script showed in turn and are fixed:
 - The incremental global route stopped on congestion (``GRT-0116``), since it counts every routed net's guides
   against the gcells; it now goes on with ``-allow_congestion``.
 
-The repair added 56 hold buffers (hold -21.5 ps to +3.4 ps on the stage's own parasitics), and 112 nets lost their
+The repair added or resized 56 cells (hold -21.5 ps to +3.4 ps on the stage's own parasitics), and 112 nets lost their
 wires. The router's session then assigned tracks to every net again (314,056 vertical wires, as on the unrouted
 database) and counted 2.9 million markers at 60% of its first pass: it routed every net again over the wires
 already there. That run was stopped. The flow keeps the router's database for the fill stage (``TOP_ECO=0``), and
@@ -126,7 +126,8 @@ and STA-1650, capped at 1,000 messages each), and ``report_parasitic_annotation`
 the count. Their setup and hold figures are therefore not figures of the extracted top. Flat timing reads the same
 SPEF onto the Verilog netlist, where every loaded driver is annotated (it checks this), and ``signoff run``
 extracts for itself. The tap report's arrivals at the four partition taps run on the H-tree's own nets, which
-carry no divider; its insertion and skew to the spine's flops may rest partly on unannotated leaf nets, which was not checked.
+carry no divider; its insertion and skew to the spine's flops may rest partly on unannotated leaf nets, which
+was not checked.
 
 Fill, GDS and sign-off of the five-pass route
 ---------------------------------------------
@@ -150,11 +151,11 @@ minutes):
   edge, the M6 width markers already seen over the partitions.
 - The IR drop is 8.17% VDD and 5.44% VSS, to the digit that of top-61 with its 2,339 shorts. The worst node is
   ``u_bank3``'s terminal, which the solver reports as one node on M1 at the partition's centre carrying its
-  34.2 mW; the
-  worst spine cell drops 2.26% (``output1726``, 15.8 mV).
+  34.2 mW; the worst spine cell drops 2.26% (``output1726``, 15.8 mV).
 - Slew: 150 pins over 320 ps, the worst at corridor landing buffers (563.3 ps at SS). The global route took those
   spans from the launch buffer back into the spine and down it on M5 (``corridor_bank_node_63__span``: about
-  206 um of M5 at x 96 um), a few microns shorter than the straight path over the partition on M7.
+  206 um of M5 at x 96 um), although that path is about 17 um longer than the straight one over the partition on
+  M7, so the global route's costs, not the length, chose it.
 - Mutants: 26 of 30 caught, the bar, with mutant 18 set aside by rule and redrawn; control 20 of 20. The pending
   row is removed.
 - Equivalence, the RTL match, bench, coverage, gate simulation, crossings, clocks, constraints, exceptions, corners,
@@ -171,6 +172,5 @@ Spans on M6 and M7 (top-67)
 layer range, M6 and M7, and marks them as signal nets again before it writes the database. On top-65's tree the
 spans with a vertical guide of more than 20 um on M2 to M5 in the spine fell from 62 to 47, and their M5 guides from
 11,128 to 8,115 um; setup after repair came out 2.1 ps better (-52.7 ps) and the bands' use within 1.2 points
-of top-65. The rest still run down the spine, so the
-marking is only part of a cure. The detailed route of top-67 left 31,351 violations after its first pass (top-65:
+of top-65. The rest still run down the spine, so the marking is only part of a cure. The detailed route of top-67 left 31,351 violations after its first pass (top-65:
 31,151) and was stopped in its second, to give the cores to the DRC of top-65.

@@ -25,8 +25,8 @@ if {$upper_derate > 0} {
   set_global_routing_layer_adjustment M4-M7 $upper_derate
 }
 # CORRIDOR SPANS ON M6 AND M7
-# The router took a span between its launch and landing buffers down the spine on M5 where that was shorter, so
-# that in run top-65 150 landing inputs saw up to 563 ps of slew. Marked as clock nets, which end here on buffer
+# The router took some spans between their launch and landing buffers down the spine on M5, although that path is
+# longer, so that in run top-65 150 pins saw up to 563 ps of slew. Marked as clock nets, which end here on buffer
 # inputs only, the spans take the clock nets' layer range, M6 and M7, and so the path over the partition. They
 # are signal nets again before the database is written.
 set corridor_spans {}
