@@ -85,7 +85,7 @@ top-65,2026-12-23,35df217,grunion_bvh,global route,-54.8,-58447.3,9.4,0,,7654.6,
 top-65u,2026-12-23,35df217,grunion_bvh,global route,-67.0,-84506.1,-86.0,0,,7735.5,55899,trial: top-65's tree with M4 to M7 also derated by 0.25 (UPPER_DERATE); no overflow but M3 at 78.9% in y 120-160 and setup and hold worse after repair; not taken; estimate
 top-66,2026-12-23,35df217,grunion_bvh,global route,-55.6,-59499.2,9.8,0,,7654.8,54824,trial: top-65 with FOOT_PADDING=2 (two sites each side of the 11665 foot cells at legalization; global placement ignores per-cell padding) on 3 threads; global route use equal to top-65 within 1%; not routed; estimate
 top-65,2026-12-24,35df217,grunion_bvh,detailed route,,,,,1202,,,global route of top-65 on 12 threads with a bound of 5 passes in 79 min (peak 29.3 GB): 31151 / 12174 / 11459 / 2580 / 1202 violations; after pass 4: 845 in y 40-100 and 280 in y 0-40 (response select near the axis) 31 in y 120-160 and none in the north pins' band; M2 507 M3 265 M4 243
-top-65,2026-12-24,23c2fb4,grunion_bvh,final,-88.6,-98340.0,6.8,0,1172,7654.6,54810,fill GDS extraction and a full signoff run (-j 3) on the router's database after five passes (the ECO was stopped); signoff SS setup -88.6 ps on 1992 endpoints (tu1_rsp_ready into the response registers: 293 ps inside and the capturing clock 65.5 ps before the mean arrival) and output setup met; routing 1172 violations (825 in y 40-100 and 301 in y 0-40) with 364 shorts; DRC 265 markers in 16 rules on 245 of 1222 windows (124 of them M6 width at x 92 um y 278-284); LVS 111 shorts and no untapped n-well; IR 8.17% VDD 5.44% VSS at u_bank3's lumped terminal as in top-61 and 2.26% at the worst spine cell; slew 150 pins over 320 ps at corridor landings whose spans run down the spine on M5; taps spread 10.1/8.2 ps insertion 462.8/293.1 ps skew 79.0/55.4 ps at SS/FF; own checks pass but the partition's utilization; mutants 26/30 (mutant 18 set aside by rule) control 20/20; hold from flat-05; estimate
+top-65,2026-12-24,23c2fb4,grunion_bvh,final,-88.6,-98340.0,6.8,0,1172,7654.6,54810,fill GDS extraction and a full signoff run (-j 3) on the router's database after five passes (the ECO was stopped); signoff SS setup -88.6 ps on 1992 endpoints (tu1_rsp_ready into the response registers: 293 ps inside and the capturing clock 65.5 ps before the mean arrival) and output setup met; routing 1172 violations (825 in y 40-100 and 301 in y 0-40) with 364 shorts; DRC 265 markers in 16 rules on 245 of 1222 windows (124 of them M6 width at x 92 um y 278-284); LVS 111 shorts and no untapped n-well; IR 8.17% VDD 5.44% VSS at u_bank3's lumped terminal as in top-61 and 2.26% at the worst spine cell; slew 150 pins over 320 ps at corridor landings whose spans run down the spine on M5; taps spread 10.1/8.2 ps insertion 462.8/293.1 ps skew 79.0/55.4 ps at SS/FF; own checks pass but the partition's utilization; verdict SIGNOFF FAIL (20 passed; failed mutants lvs slack electrical; open routing ir drc levels goals record) in 135 min; mutants 26/30 (mutant 18 set aside by rule) control 20/20; hold from flat-05; estimate
 flat-05,2026-12-24,23c2fb4,grunion_bvh,flat timing (routed),-96.0,-110434.9,6.8,,,,,routed and extracted top-65 with bank-27; every loaded driver annotated; SS shift +413.0; FF func +68.7 hold +2.6; register to register -57.5 ps into u_core_ctrl/miss_events and -51.1 and -49.7 ps into the park table and the lookup's compare; spine to partition hold 90.4/32.3 ps at SS/FF; partition to spine hold 133.8/60.9 ps; tap spread 10.1 ps; insertion max 468.2 ps spine 479.3 ps partition; boundary skew 81.8 ps; fails only SS func setup; estimate
 top-67,2026-12-24,f5915e8,grunion_bvh,global route,-52.7,-57941.1,10.0,0,,7654.3,54806,trial on top-65's tree: the 480 corridor spans marked as clock nets during global routing so that they take the clock layer range M6-M7; spans with a vertical guide over 20 um on M2 to M5 in the spine fell from 62 to 47 and their M5 guides from 11128 to 8115 um; 451 of 480 on M7 over a south partition; its detailed route (12 threads) left 31351 violations after pass 0 (top-65: 31151) and was stopped in pass 1 to free the cores for the DRC of top-65; estimate
 top-65,2026-12-24,23c2fb4,grunion_bvh,ECO,,,3.4,,,,,first run of the ECO stage on the five-pass route (12 threads): after the script faults were fixed (escaped corridor names; wires of new nets; GRT-0116) the repair added or resized 56 cells (hold -21.5 to +3.4 ps on the stage's own partly annotated parasitics) and 112 nets lost their wires; the router session then assigned tracks to every net again and counted 2.9 million markers at 60% of its first pass; stopped; the flow takes the router's database (TOP_ECO=0)
