@@ -167,8 +167,8 @@ The whole run ended in 135 minutes (its DRC equal to the run of its own)::
     ir, drc, levels, goals, record
 
 Mutants, LVS and slack failed in part only because the pending rows of the mutants, the untapped wells and output
-setup still stood while nothing failed under them; those rows are removed. A clean clone of the commit with these
-records passed ``.ci/run`` (11 passed, 0 failed, 7 minutes).
+setup still stood while nothing failed under them; those rows are removed. A clean clone of commit 0595d3b
+passed ``.ci/run`` (11 passed, 0 failed, 7 minutes).
 
 Tap report and flat timing: spread 10.1 and 8.2 ps at SS and FF, insertion up to 479.3 ps (a partition flop) at
 SS, boundary skew 81.8 ps; hold +6.8 ps at SS and +2.6 ps at FF; every crossing of a partition boundary met at both
@@ -181,5 +181,6 @@ Spans on M6 and M7 (top-67)
 layer range, M6 and M7, and marks them as signal nets again before it writes the database. On top-65's tree the
 spans with a vertical guide of more than 20 um on M2 to M5 in the spine fell from 62 to 47, and their M5 guides from
 11,128 to 8,115 um; setup after repair came out 2.1 ps better (-52.7 ps) and the bands' use within 1.2 points
-of top-65. The rest still run down the spine, so the marking is only part of a cure. The detailed route of top-67 left 31,351 violations after its first pass (top-65:
+of top-65. The rest still run down the spine, so the marking is only part of a cure. The detailed route of top-67
+left 31,351 violations after its first pass (top-65:
 31,151) and was stopped in its second, to give the cores to the DRC of top-65.
