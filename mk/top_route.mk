@@ -83,10 +83,11 @@ $(TOP_DIR)/6_grt.odb: $(TOP_STAMPS)/grt.md5
 	@if grep -q 'GRT-0113' $(TOP_LOGS)/6_grt.log; then echo "global route underflowed its resources (GRT-0113)"; \
 	  rm -f $@; exit 1; fi
 
-# Detailed routing stops after ROUTE_PASSES passes of the router, and a new bound reruns it. The first three passes
-# route every net again and the later ones rip up around the markers, so the bound covers two of those; the ECO
-# stage continues from the routed database.
-ROUTE_PASSES ?= 5
+# Detailed routing stops after ROUTE_PASSES passes of the router, or earlier without markers, and a new bound
+# reruns it. The first three passes route every net again and the later ones rip up around the markers. In run
+# top-65 the fifth pass still halved the count (2,580 to 1,202, 7 minutes on 12 threads), so the bound gives the
+# later passes room to converge.
+ROUTE_PASSES ?= 16
 
 $(TOP_STAMPS)/route_passes: top-force-stamps
 	@mkdir -p $(@D)

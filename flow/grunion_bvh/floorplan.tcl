@@ -82,10 +82,27 @@ proc snap_track {x offset pitch} {
   return [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
 }
 
+# The top grid's M9 straps stand every 10.8 um from 5.4 um inside the core (pdn.tcl), and the stacked vias
+# from the edge rows' M2 rails up to each strap take M3 to M8 in a column about 0.17 um wide at the strap's
+# centre. A pin beside such a column has no way into the die on its own layer: in run top-65 the router left 36
+# shorts and spacing markers against ten such columns at the south and north edge rows. Pins skip 0.25 um either
+# side of each strap's centre.
+set strap_first [expr {$edge + 5.4}]
+set strap_pitch 10.8
+set strap_keepout 0.25
+proc clear_of_straps {x} {
+  global strap_first strap_pitch strap_keepout
+  set k [expr {round(($x - $strap_first) / $strap_pitch)}]
+  return [expr {abs($x - ($strap_first + $k * $strap_pitch)) > $strap_keepout}]
+}
+
 proc place_edge_pins {names x0 step y} {
   set x $x0
   set index 0
   foreach name $names {
+    while {![clear_of_straps $x]} {
+      set x [expr {$x + $step}]
+    }
     if {$index % 2 == 0} {
       place_pin -pin_name $name -layer M5 -location [list [snap_track $x 0.012 0.048] $y] -pin_size {0.024 0.4} \
         -force_to_die_boundary
@@ -96,6 +113,7 @@ proc place_edge_pins {names x0 step y} {
     set x [expr {$x + $step}]
     incr index
   }
+  return [expr {$x - $step}]
 }
 
 proc bus {name width {first 0}} {
@@ -112,8 +130,8 @@ foreach port {0 1} direction {-1 1} {
   set names [list tu${port}_rsp_ready tu${port}_rsp_valid tu${port}_req_valid tu${port}_req_ready]
   lappend names {*}[bus tu${port}_req_index 24] {*}[bus tu${port}_req_tag 8] {*}[bus tu${port}_req_octant 3]
   lappend names {*}[bus tu${port}_rsp_tag 8] {*}[bus tu${port}_rsp_node 768]
-  place_edge_pins $names [expr {$axis + $direction * 0.5}] [expr {$direction * 0.096}] 0
-  puts "PINS tu$port south edge from [expr {$axis + $direction * 0.5}] to [expr {$axis + $direction * (0.5 + 0.096 * [llength $names])}]"
+  set last [place_edge_pins $names [expr {$axis + $direction * 0.5}] [expr {$direction * 0.096}] 0]
+  puts "PINS tu$port south edge from [expr {$axis + $direction * 0.5}] to $last"
 }
 
 # Head pins: clock at the axis, APB and its clock west of it, fill and miss east of it.

@@ -49,7 +49,10 @@ add_pdn_connect -grid top -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 # unconnected.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells bvh_bank -orient {R0 MY}
 add_pdn_stripe -grid banks -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.114
+# A stack from an M5 strap to a 1.6 um M8 strap lands on M6, a horizontal layer, as one shape as tall as its cut
+# column, and M6 may be at most 0.64 um tall (rule M6.W.2: 124 markers at the partitions' spine edges in run
+# top-65, whose 14 cuts made it 1.536 um). Five cuts at 0.114 um make it 0.51 um.
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.114 -max_rows 5
 add_pdn_connect -grid banks -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
