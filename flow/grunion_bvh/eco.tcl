@@ -82,6 +82,26 @@ dict for {name net} $touched {
 global_route -end_incremental -allow_congestion
 puts "ECO [llength $changed] cells added or resized, [dict size $touched] nets rerouted"
 
+# The router assigns tracks to every net that has guides, over any wires that the net already has: on top-65's
+# routed database that routed all nets again (2.9 million markers at 60% of the first pass). The nets that kept
+# their wires lose their guides, so that the router's first passes route only the nets cleared above, and its
+# later passes rip up whatever wires lie at a marker.
+# Their guides are kept aside for a net that has to be routed again after DRT-1231.
+set unguided 0
+set kept_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set guides [$net getGuides]
+  if {[llength $guides] == 0} continue
+  foreach guide $guides {
+    dict lappend kept_guides [$net getName] [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      [$guide isCongested]]
+    odb::dbGuide_destroy $guide
+  }
+  incr unguided
+}
+puts "ECO guides removed from $unguided routed nets"
+
 # DETAILED ROUTE
 # A router session on a routed database can stop on nets that were not touched, with pins that have no access
 # point (DRT-1231). Those nets lose their wires too, and the router runs again.
@@ -98,6 +118,12 @@ for {set attempt 0} {$attempt < 3} {incr attempt} {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      if {[dict exists $kept_guides $name]} {
+        foreach guide [dict get $kept_guides $name] {
+          lassign $guide layer via_layer box congested
+          odb::dbGuide_create $net $layer $via_layer $box $congested
+        }
+      }
     }
   }
   puts "ECO route stopped on DRT-1231, [expr {[llength $nets] / 2}] nets cleared"
