@@ -95,7 +95,8 @@ Pins
 ----
 
 Every signal pin is a 0.4 um shape at the die edge, on M5 (0.024 um wide) or M7 (0.032 um wide), alternating
-along each group. Positions are the pin centres in x, from the DEF of top-61.
+along each group, and no pin stands within 0.25 um of an M9 strap's centre, where the supply stacks rise from
+the edge rows. Positions are the pin centres in x, from the database of top-69.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +109,7 @@ along each group. Positions are the pin centres in x, from the DEF of top-61.
    * - North
      - APB (``apb_*``)
      - 81
-     - 115.2 to 122.8
+     - 114.7 to 122.8
      - M5, M7
    * - North
      - ``pclk``, ``presetn``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
@@ -123,22 +124,22 @@ along each group. Positions are the pin centres in x, from the DEF of top-61.
    * - North
      - Fill (``fill_valid``, ``fill_ready``, ``fill_data``)
      - 130
-     - 126.8 to 139.2
+     - 126.8 to 140.1
      - M5, M7
    * - North
      - Miss (``miss_valid``, ``miss_ready``, ``miss_line``)
      - 34
-     - 139.3 to 142.4
+     - 140.2 to 143.4
      - M5, M7
    * - South
      - Traversal port 0 (``tu0_*``)
      - 815
-     - 47.9 to 126.1
+     - 44.3 to 126.1
      - M5, M7
    * - South
      - Traversal port 1 (``tu1_*``)
      - 815
-     - 127.1 to 205.2
+     - 127.1 to 209.4
      - M5, M7
 
 Each port's ``rsp_ready``, ``rsp_valid``, ``req_ready`` and ``req_valid`` pins sit next to the spine axis

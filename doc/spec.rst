@@ -773,8 +773,10 @@ Traversal pins
 The requirement places the traversal ports on the south edge at the spine foot. The two ports have 1,630 pins. With
 one pin every 0.192 um on each of M5 and M7 (every fourth M5 track and every third M7 track, leaving tracks for the
 registers' access and the foot's own wiring), they need about 160 um of the south edge, and the spine is 64.8 um wide.
-So port 0 is packed west of the spine axis and port 1 east of it, as close to the spine as the tracks allow. The
-ports therefore sit across the spine's foot and about 48 um to each side of it, not within its width. The
+So port 0 is packed west of the spine axis and port 1 east of it, as close to the spine as the tracks allow. No pin
+stands within 0.25 um of an M9 strap's centre, where the supply stacks rise from the edge rows and leave a pin's
+wire no way into the die (run top-65). The ports therefore sit across the spine's foot and about 50 um to each side
+of it, not within its width. The
 ``tuP_rsp_ready`` and ``tuP_rsp_valid`` pins sit next to the axis, under the response registers, and the tag and
 node bits spread outward from them.
 
@@ -851,7 +853,9 @@ Power plan
 ----------
 
 Each partition has an M1 and M2 rail grid and M5 straps. The top has M8 and M9 straps with stacked vias down to the
-partition straps and to the spine's grid, with feed points over the macro rows at 25 um or closer.
+partition straps and to the spine's grid, with feed points over the macro rows at 25 um or closer. A stack from a
+partition's M5 strap to an M8 strap has at most five cuts in its column, so that its M6 landing, on a horizontal
+layer, stays under M6's 0.64 um limit on height (rule M6.W.2; fourteen cuts made it 1.536 um in run top-65).
 
 The static drop limit is 3% per rail at TT. The partition and the top share it, since their drops add: 0.5% inside a
 partition and 2.5% at the top. The top carries the larger share because the macro current enters through the top

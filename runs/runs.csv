@@ -54,7 +54,7 @@ top-30,2026-12-23,none,grunion_bvh,clock tree,-229.2,,,,,,,top-12 placement; H-t
 top-31,2026-12-23,none,grunion_bvh,clock tree,-217.7,,-51.7,,,,,spine buffers beside the branch buffers and gated taps; tap spread 0.3 ps; skew 89.1/58.0 ps at SS/FF; repair on the platform's 51 ohm/um clock wire estimate; 175 hold buffers; estimate
 top-32,2026-12-23,959ff77,grunion_bvh,clock tree,-251.5,-445688,8.2,,,7493.3,54295,clock wires on M5 after the constraints; 875 hold buffers; skew 89.1 ps at SS; estimate
 top-33,2026-12-23,47cddbe,grunion_bvh,clock tree,-185.3,-210150,10.0,,,7200.0,51917,top-21 placement; select tap and clock gate delays; tap spread 0.3 ps; insertion 525.4 ps; skew 71.3/55.4 ps at SS/FF; 2295 hold buffers (2.3%); estimate
-top-34,2026-12-23,e99b372,grunion_bvh,global route,,,,81,,,,top-33 tree; no layer derate; 30 iterations; overflow in the response select (M2 24, M4 18, M6 25, M7 14); detailed route not run
+top-34,2026-12-23,e99b372,grunion_bvh,global route,,,,81,,,,"top-33 tree; no layer derate; 30 iterations; overflow in the response select (M2 24, M4 18, M6 25, M7 14); detailed route not run"
 top-35,2026-12-23,e99b372,grunion_bvh,global route,-182.3,-264943,10.0,0,,7255.1,52372,top-23 placement; tap spread 0.3 ps; insertion 535.8 ps; skew 77.7/47.5 ps at SS/FF; 0 overflow after 4 iterations; 36 hold buffers on routed wires; SLVT 20.8%; first router pass 54242 markers at 30% and stopped; estimate
 top-36,2026-12-23,5dcee5f,grunion_bvh,detailed route,,,,0,,,,ROUTE_PASSES=1 from the top-35 global route; 99538 markers at 60% of the pass after 45 min; stopped at the end of the session; no database written
 top-52,2026-12-23,69ba236,grunion_bvh,scan stitch,-81.1,-4085,15.9,0,,,51958,retimed hub with registered park room and woken candidate (top-44 RTL) and the ready trees (top-51 flow); worst path lookup skid from lookup_stop in core_ctrl; every path outside the lookup met in the second repair pass; tu rsp_ready 264.4/262.6 ps inside (slack +3.5/+4.7); requests 248 ps inside; global route without overflow; SLVT 20.3%; estimate
@@ -74,7 +74,7 @@ top-61,2026-12-23,3ebaf58,grunion_bvh,final,-131.5,-161148,1.0,0,96491,7793.2,56
 top-62,2026-12-23,b6521a1,grunion_bvh,clock tree,-26.6,-858.0,16.1,,,,,first cut of the M7 corridors (240 bits a north partition between a BUFx4 launch buffer in the channel and a landing buffer in the foot on one vertical line); placed tu0/tu1 rsp_ready 259.7/263.9 ps inside; the clock tree stage stopped on DPL-0036 (wire25) since the DEF read there loses dont-touch and repair buffered a span over the partition; stopped
 top-63,2026-12-23,b6521a1,grunion_bvh,global route,-74.9,-69052.5,9.3,0,,7616.1,54473,corridors with BUFx8 launch buffers in 16 rows clear of the M9 straps and dont-touch set again after the DEF; M3 derated to 65% and M2 to 75%; placed WNS -26.3 rsp_ready 266.0/272.6 ps inside; taps spread 0.4 insertion 520.9 skew 62.1 at SS; global route no overflow; funnel band M3 61.9% (96.3% in top-61) M5 67.1% M7 24.1%; hub band M3 66.5% M5 69.9% M7 49.2%; 451 of 480 spans on M7 over a south partition; one landing slew 345.9 ps; estimate
 handoff-01,2026-12-23,90cb566,both,hand-off,,,,,,,,make handoff from the final files of top-61 and bank-24 (taken as they stand with -o); 19 files 838.3 MB with manifest; GDS LEF Liberty and SDC hashes equal those the sign-off runs recorded; the SPEF of each level is the flow's one extraction; no LEF or Liberty of the whole block
-lvs-01,2026-12-23,b6521a1,grunion_bvh,LVS probe,,,,,,,,top-61 layout with every tap of the partition swapped to TAPCELL_ASAP7_75t_R in a scratch copy and the GDS merged again; XOR of the east copies against the partition mirrored about Y empty on every layer; signoff --only lvs: wells pass (0 untapped where 2324 failed) and shorts unchanged (2339); partition --only drc,lvs pass; the committed fix swaps the top's taps to the partition's master at fill instead
+lvs-01,2026-12-23,b6521a1,grunion_bvh,LVS probe,,,,,,,,"top-61 layout with every tap of the partition swapped to TAPCELL_ASAP7_75t_R in a scratch copy and the GDS merged again; XOR of the east copies against the partition mirrored about Y empty on every layer; signoff --only lvs: wells pass (0 untapped where 2324 failed) and shorts unchanged (2339); partition --only drc,lvs pass; the committed fix swaps the top's taps to the partition's master at fill instead"
 bank-25,2026-12-23,069a330,bvh_bank,global route,-23.8,-620.9,,1867,,954.8,6457,shared channel trial on 82.944 x 190.08 um: words 2 and 3 (R0) face one 14.4 um channel and word 4 stands back to back with word 3; bands 4.3/11.2/4.3 um; overflow over word 0 (reads of words 1 to 3) and words 3 and 4 (fill); 3489 on 84.24 x 187.92 um (WNS -132.2); placed utilization 53%; WNS with ideal clocks on global-route parasitics; estimate
 bank-26,2026-12-23,069a330,bvh_bank,global route,0.0,0.0,8.3,1074,,1096.0,7750,staggered columns trial on 82.944 x 190.08 um with gaps of 5.3/8.8/5.8 um in the column of words 0 and 3; route probe 10 overflows (WNS -5.8 TNS -15.5); 908 hold buffers at the tree then the flow's global route stopped at GRT-0116 with 1074 (fill over words 3 and 4); 1951 on 84.24 x 187.92 um; other probes 19 to 1705; floorplan check fails pin_edge of word 4 (8.34 um); WNS TNS hold of the clock tree stage; not routed; estimate
 top-63,2026-12-23,b6521a1,grunion_bvh,detailed route,,,,,15260,,,detailed route of the top-63 global route on 8 threads with a bound of 10 passes: pass 0 35081 violations (top-61: 123260) in 57 min; pass 1 15260 in 57 min; stopped in pass 2 since ten passes at that rate would not end within a working session; restarted as top-64
@@ -89,3 +89,6 @@ top-65,2026-12-24,23c2fb4,grunion_bvh,final,-88.6,-98340.0,6.8,0,1172,7654.6,548
 flat-05,2026-12-24,23c2fb4,grunion_bvh,flat timing (routed),-96.0,-110434.9,6.8,,,,,routed and extracted top-65 with bank-27; every loaded driver annotated; SS shift +413.0; FF func +68.7 hold +2.6; register to register -57.5 ps into u_core_ctrl/miss_events and -51.1 and -49.7 ps into the park table and the lookup's compare; spine to partition hold 90.4/32.3 ps at SS/FF; partition to spine hold 133.8/60.9 ps; tap spread 10.1 ps; insertion max 468.2 ps spine 479.3 ps partition; boundary skew 81.8 ps; fails only SS func setup; estimate
 top-67,2026-12-24,f5915e8,grunion_bvh,global route,-52.7,-57941.1,10.0,0,,7654.3,54806,trial on top-65's tree: the 480 corridor spans marked as clock nets during global routing so that they take the clock layer range M6-M7; spans with a vertical guide over 20 um on M2 to M5 in the spine fell from 62 to 47 and their M5 guides from 11128 to 8115 um; 451 of 480 on M7 over a south partition; its detailed route (12 threads) left 31351 violations after pass 0 (top-65: 31151) and was stopped in pass 1 to free the cores for the DRC of top-65; estimate
 top-65,2026-12-24,23c2fb4,grunion_bvh,ECO,,,3.4,,,,,first run of the ECO stage on the five-pass route (12 threads): after the script faults were fixed (escaped corridor names; wires of new nets; GRT-0116) the repair added or resized 56 cells (hold -21.5 to +3.4 ps on the stage's own partly annotated parasitics) and 112 nets lost their wires; the router session then assigned tracks to every net again and counted 2.9 million markers at 60% of its first pass; stopped; the flow takes the router's database (TOP_ECO=0)
+top-69,2026-12-24,b2ac92a,grunion_bvh,global route,-75.9,-87911.8,10.0,0,,7663.5,54867,from the floorplan on 12 threads: edge pins skip 0.25 um either side of each M9 strap's centre (traversal ports now 81.8 um each) and the partitions' M5-M8 stacks take five cuts (M6 landing 0.51 um); placed WNS +1.6; tree WNS -68.1 (top-65: -59.6); global route no overflow; band use within 2% of top-67; worst path the lookup's claim into the skid register through an INVx1 at 264 ps slew (hub logic); estimate
+top-69,2026-12-24,b2ac92a,grunion_bvh,detailed route,,,,,136,,,global route of top-69 on 12 threads with a bound of 16 passes in 2 h 44 min (peak 28.5 GB): 29803 / 11397 / 11262 / 2145 / 1306 / 953 / 815 / 702 / 592 / 557 / 294 / 193 / 157 / 157 / 148 / 136; none at the die edges (top-65: 36); 119 in x 126-129 y 85-97 um beside the strap stack column at x 127.656 and 10 at x 95 y 20
+bank-28,2026-12-24,a4cb0eb,bvh_bank,ECO trial,,,,,108,,,trial of the ECO stage's router session on bank-27's routed database (3 threads): wires of 215 nets cleared (every 40th) and guides of all other nets removed; track assignment took only the cleared nets (719 and 581 wires against 33866 and 26669); passes 1328 / 117 / 110 / 108 / 108; all 108 are M1 and M2 spacing on the clock nets that the trial cleared; a pass as long as a full one (about 8 min); not a flow run
