@@ -7,10 +7,10 @@ APB master. These notes give what a chip team needs to place and connect it. The
 specified in the note Interface, and the partition's port budgets in the note Partition budgets.
 
 The block is not signed off. Every check of the partition passes (runs bank-24 and bank-27); its verdict is open
-on the die-area goal alone. The top has been routed, extracted and written to GDS twice (runs top-61 and top-65),
-and the sign-off of top-65 fails on setup at SS, on the detailed router's remaining markers in the response select
-and on the slew of corridor spans. Where a figure below names top-61, it has not yet been measured again on
-top-65. Figures at the top rest on the partition's views and on the SRAM's typical-only view, so every top figure
+on the die-area goal alone. The top has been routed, extracted and written to GDS three times (runs top-61, top-65
+and top-69), and the sign-off of top-69 fails on setup at SS, on the detailed router's remaining markers in one spot
+of the response select and on the slew of corridor spans. Where a figure below names top-61 or top-65, it has not
+yet been measured again on top-69. Figures at the top rest on the partition's views and on the SRAM's typical-only view, so every top figure
 below is an estimate.
 
 Hand-off views
@@ -355,6 +355,12 @@ Sign-off
      - nothing in bank-24; in bank-27 only the die-area goal, which the locked limits gained after bank-24 and
        which stands in the pending list; antenna is not judged (the kit has no antenna rules)
    * - ``grunion_bvh``
+     - top-69
+     - SIGNOFF FAIL
+     - setup at SS (-92.7 ps at the traversal ready inputs, 1,929 endpoints), output setup at SS (-9.4 ps, 3
+       endpoints), slew (174 pins, corridor spans), routing (138 violations, 53 shorts), DRC (9 markers in 4 rules
+       on 245 of 1,222 windows), LVS (21 shorts), IR drop (9.44%), the record of figures
+   * - ``grunion_bvh``
      - top-65
      - SIGNOFF FAIL
      - setup at SS (-88.6 ps at the traversal ready inputs, 1,992 endpoints), slew (150 pins, corridor spans),
@@ -366,6 +372,13 @@ Sign-off
      - setup at SS (-131.5 ps in the lookup, 2,320 endpoints), output setup at SS (-26.8 ps, 34 endpoints),
        routing (96,491 violations), DRC (7,140 markers), LVS (2,339 shorts, 2,324 untapped n-wells), IR drop
        (8.17%), mutants (25 of 30), the record of figures
+
+In top-69 equivalence, the RTL match, bench, coverage, gate simulation, crossings, clocks, constraints, exceptions,
+corners, parasitics, power, placement, macros, the grid, mutants (26 of 30, control 20 of 20) and hold pass, and
+the wells item of LVS passes. Flat timing across both levels (run flat-06) fails only setup at SS in ``func``
+(-96.3 ps); hold is +6.8 ps at SS and +4.0 ps at FF, and every crossing of a partition boundary is met at both
+corners. The tap report's spread is 11.2 and 9.0 ps at SS and FF, and flat timing gives 84.9 ps of boundary skew
+at SS.
 
 In top-65 equivalence, the RTL match, bench, coverage, gate simulation, crossings, clocks, constraints, exceptions,
 corners, parasitics, power, placement, macros, the grid, mutants (26 of 30, control 20 of 20), hold and output
@@ -415,10 +428,10 @@ The partition abstract in R0 and MY
        master; no full run has that layout yet
      - top-61
    * - DRC at the top
-     - 130 markers of M6.W.2 (M6 wider than 640 nm) over the partitions, on M6, which the partition does not use;
-       cause not found
+     - no M6.W.2 marker: the 130 of top-61 and 124 of top-65 were the M6 landings of the top's 14-cut stacks onto
+       the partition's M5 straps, now five cuts; the 9 judged markers lie in the spine
      - as in R0
-     - top-61
+     - top-69
    * - Timing on the partition's Liberty views
      - every path at the partition pins meets setup and hold at SS, TT and FF (estimate)
      - the same
@@ -436,15 +449,17 @@ copy, so coupling between the top's M6 and M7 wires and the partition's wires be
 What is open
 ------------
 
-- The top's detailed route: five router passes leave 1,202 violations (top-65), most of them in the response
-  select near the spine's axis, and the DRC, LVS (111 shorts) and routing checks fail on them.
-- Setup at SS: -88.6 ps at the traversal ready inputs, whose capturing registers' clock arrives 65.5 ps before the
-  ports' mean arrival, and -57.5 ps register to register in the hub (top-65, flat-05). The ready inputs leave the
-  traversal ports no clock tolerance at SS.
-- The slew of the corridor spans that the global route took down the spine on M5 (150 pins over 320 ps).
-- The M6 width markers beside the north-west partition's spine edge (124 in the DRC of top-65).
-- The top IR drop at the partitions' lumped terminals (8.17%), with each partition's current spread over its
-  supply straps not modelled; the worst spine cell drops 2.26%.
+- The top's detailed route: 16 router passes leave 136 violations (top-69), 126 of them in one spot of the
+  response select beside the stack column of the M9 strap at x 127.656 um, and the DRC (9 markers), LVS (21
+  shorts) and routing checks fail on them.
+- Setup at SS: -92.7 ps at the traversal ready inputs (top-69), whose capturing registers' clock arrives 65.5 ps
+  before the ports' mean arrival (top-65), and -57.5 ps register to register in the hub (flat-05). The ready
+  inputs leave the traversal ports no clock tolerance at SS. Output setup misses by 9.4 ps on three far node bits
+  of port 1 (top-69).
+- The slew of the corridor spans that the global route took down the spine on M5 (174 pins over 320 ps).
+- The top IR drop at the partitions' lumped terminals (9.44%, top-69; 8.17% before the stacks into the partitions'
+  M5 straps went from fourteen cuts to five), with each partition's current spread over its supply straps not
+  modelled; the worst spine cell drops 2.12%.
 - The partition's 54% utilization (46.4% built) and the die area that follows from it.
 - The SRAM's layout and its slow and fast timing, the via resistance in the handed-off parasitics, and a LEF and
   Liberty view of the whole block.

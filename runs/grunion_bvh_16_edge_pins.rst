@@ -81,3 +81,55 @@ the ECO's own repair touches no clock net. A pass took as long as a pass of the 
 threads), since every region held a cleared net. ``flow/grunion_bvh/eco.tcl`` now removes the guides of the nets
 that keep their wires, and keeps them aside for a net that DRT-1231 makes it clear. The stage stays off
 (``TOP_ECO=0``): on the top its first three passes would take about an hour, and it has not run there.
+
+Fill, GDS and sign-off of top-69
+--------------------------------
+
+Fill, extraction, the GDS with the partition in all four copies and the tap report ran on the router's database
+(``TOP_ECO=0``) on 12 threads in 5 minutes, and ``signoff run`` ran in full on it (``-D top_dir=build/top69``, 14
+jobs, 30 minutes). Verdict: SIGNOFF FAIL, 21 groups passed; failed: slack; open: routing, ir, drc, lvs, electrical,
+levels, goals, record.
+
+==========================  ===================================  ===================================
+item                        top-65                               top-69
+==========================  ===================================  ===================================
+routing check               1,172 violations, 364 shorts         138 violations, 53 shorts
+DRC, judged rules           265 markers in 16 rules              9 markers in 4 rules
+M6.W.2                      124 markers                          none
+LVS shorts                  111                                  21
+setup at SS                 -88.6 ps, 1,992 endpoints            -92.7 ps, 1,929 endpoints
+output setup at SS          met                                  -9.4 ps on 3 endpoints
+hold at FF                  met                                  +4.0 ps
+slew over 320 ps at SS      150 pins, 563.3 ps                   174 pins, 557.3 ps
+IR at a partition terminal  8.17% VDD, 5.44% VSS                 9.44% VDD, 7.08% VSS
+worst spine cell IR         2.26%                                2.12%
+mutants                     26 of 30, control 20 of 20           26 of 30, control 20 of 20
+==========================  ===================================  ===================================
+
+- The router's markers that sign-off sees lie where the router left them: 126 of the 138 in x 125.5 to 129.6 um,
+  y 85 to 97 um, between the south partitions' response wires, the select's nets and the M2 to M9 stack column of
+  the M9 strap centred at x 127.656 um, 1.08 um east of the axis; 10 at the spine's west edge near x 95 um, y 18
+  um, among corridor landings and the select's first gates; one at x 119.8 um, y 92.5 um and one on the same
+  stack column at y 24.0 um. The DRC deck's 9 judged markers are at the same
+  place.
+- Output setup misses on three node bits at the far end of traversal port 1 (``tu1_rsp_node[757]``), whose pins
+  moved outward by up to 4.2 um when the pins left the strap columns.
+- The partitions' lumped terminals drop 8.9 mV more: each M5 to M8 stack now has five cuts instead of fourteen.
+  The spine's worst cell drops less than in top-65. The fix for the next run is more cuts in separate columns,
+  each with its own M6 landing under 0.64 um, not the fourteen-cut column.
+- Taps at SS: spread 11.2 ps, insertion 463.6 ps, skew 82.4 ps (tap report; its insertion rests partly on
+  unannotated leaf nets, see the record of top-65); at FF 9.0, 293.7 and 57.6 ps.
+
+Flat timing (flat-06) on top-69 and bank-27, extracted: SS func setup -96.3 ps (TNS -110,698 ps), hold +6.8 ps at
+SS and +4.0 ps at FF, shift met at both corners; across the partition boundary spine to partition setup +208.7 ps
+and hold +90.5 ps at SS (+32.1 ps at FF), partition to spine +138.1 and +136.9 ps (+63.5 ps hold at FF); tap spread
+11.2 ps and boundary skew 84.9 ps. The own check of flat timing fails on setup at SS only.
+
+What is left
+------------
+
+- The response select at the axis beside the stack column: move the column out of the select (the strap's offset,
+  or no stacks from the rails to that strap between y 0 and 100 um) or keep the select's cells off it, judged at
+  the router's first passes in that box.
+- The ECO stage on the top, now that its router session takes only the cleared nets.
+- More cuts into the partitions' M5 straps in separate columns, for the IR drop.

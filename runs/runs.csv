@@ -92,3 +92,5 @@ top-65,2026-12-24,23c2fb4,grunion_bvh,ECO,,,3.4,,,,,first run of the ECO stage o
 top-69,2026-12-24,b2ac92a,grunion_bvh,global route,-75.9,-87911.8,10.0,0,,7663.5,54867,from the floorplan on 12 threads: edge pins skip 0.25 um either side of each M9 strap's centre (traversal ports now 81.8 um each) and the partitions' M5-M8 stacks take five cuts (M6 landing 0.51 um); placed WNS +1.6; tree WNS -68.1 (top-65: -59.6); global route no overflow; band use within 2% of top-67; worst path the lookup's claim into the skid register through an INVx1 at 264 ps slew (hub logic); estimate
 top-69,2026-12-24,b2ac92a,grunion_bvh,detailed route,,,,,136,,,global route of top-69 on 12 threads with a bound of 16 passes in 2 h 44 min (peak 28.5 GB): 29803 / 11397 / 11262 / 2145 / 1306 / 953 / 815 / 702 / 592 / 557 / 294 / 193 / 157 / 157 / 148 / 136; none at the die edges (top-65: 36); 119 in x 126-129 y 85-97 um beside the strap stack column at x 127.656 and 10 at x 95 y 20
 bank-28,2026-12-24,a4cb0eb,bvh_bank,ECO trial,,,,,108,,,trial of the ECO stage's router session on bank-27's routed database (3 threads): wires of 215 nets cleared (every 40th) and guides of all other nets removed; track assignment took only the cleared nets (719 and 581 wires against 33866 and 26669); passes 1328 / 117 / 110 / 108 / 108; all 108 are M1 and M2 spacing on the clock nets that the trial cleared; a pass as long as a full one (about 8 min); not a flow run
+top-69,2026-12-24,b2ac92a,grunion_bvh,final,-92.7,-104700.0,4.0,0,138,7663.5,54867,fill GDS extraction and a full signoff run (-j 14; 30 min) on the router's database after 16 passes; SIGNOFF FAIL 21 passed; setup -92.7 ps on 1929 endpoints (ready inputs); output setup -9.4 ps on 3 far node bits of port 1; routing 138 violations and 53 shorts (top-65: 1172 and 364); DRC 9 in 4 rules (265 in 16; M6.W.2 gone); LVS 21 shorts (111); IR 9.44%/7.08% at the partition terminals (8.17/5.44; five-cut stacks) and 2.12% at the worst spine cell; slew 174 pins over (557.3 ps); mutants 26/30 control 20/20; taps 11.2/463.6/82.4 ps at SS
+flat-06,2026-12-24,b2ac92a,grunion_bvh,flat timing (routed),-96.3,-110698.2,4.0,,,,,routed and extracted top-69 with bank-27; SS func setup -96.3 hold +6.8; FF func +59.4 hold +4.0; shift met; spine to partition setup +208.7 hold +90.5/+32.1 ps at SS/FF; partition to spine +138.1 and hold +136.9/+63.5; tap spread 11.2 ps; boundary skew 84.9 ps; the own check fails on SS setup only

@@ -6,16 +6,18 @@ in four bank partitions of five 256x128 SRAMs, and answers two traversal units w
 miss. The partition `bvh_bank` is hardened once and placed four times, in mirrored pairs around a central spine
 that holds the request and response crossbar, the residency tables, the refill controller and the APB registers.
 
-![Routed top level (run top-65)](runs/grunion_bvh_route_top65.png)
+![Routed top level (run top-69)](runs/grunion_bvh_route_top69.png)
 
 The design is **not signed off**. Every check of the partition passes on its routed database (run bank-24, rebuilt
 on a new machine as bank-27 with equal figures); its verdict is SIGNOFF OPEN because the die-area goal of the locked
 limits stands in `signoff/pending` with the partition's utilization. The top has been through GDS and a full
-`signoff run` twice. In run top-65 the hub stands clear of the band where the north partitions' response pins
-enter the spine, part of the north responses run on M7 over the south partitions, and five router passes leave
-1,202 violations (top-61: 123,260 after one pass). Its sign-off fails on setup at SS (-88.6 ps, the traversal ready
-inputs), the router's remaining markers (DRC, routing, 111 LVS shorts), the slew of corridor spans that the global
-route took down the spine, and the IR drop at the partitions' lumped terminals. Every failed item stands in
+`signoff run` three times. In run top-69 the hub stands clear of the band where the north partitions' response pins
+enter the spine, part of the north responses run on M7 over the south partitions, the edge pins stand clear of the
+supply stacks, and 16 router passes leave 136 violations (top-65: 1,202 after five; top-61: 123,260 after one).
+Its sign-off fails on setup at SS (-92.7 ps, the traversal ready inputs) and output setup (-9.4 ps on three
+pins), the router's remaining markers in one spot of the response select (138 routing violations, 9 DRC markers,
+21 LVS shorts), the slew of corridor spans that the global route took down the spine, and the IR drop at the
+partitions' lumped terminals. Every failed item stands in
 `signoff/pending` with its figure and cause. The RTL is frozen at commit ee12ca9.
 
 ## Targets and results
@@ -26,7 +28,7 @@ route took down the spine, and the IR drop at the partitions' lumped terminals. 
 | Hit throughput, bank-uniform | 1.5 nodes a cycle or more | 1.747 (1.661 with a fill streaming) | bench run workload, ee12ca9 | met |
 | Bench | every run passes | 12 of 12 | `signoff run`, top-61, bench of 1571437 on the RTL of ee12ca9 | met |
 | Line and branch coverage | 90% | 650 of 650 lines, 283 of 284 branches | `signoff run`, top-61 | met |
-| Mutants, top's draw | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | `signoff run`, top-65, with the bench of 4623e99 | met |
+| Mutants, top's draw | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | `signoff run`, top-69, with the bench of 4623e99 | met |
 | Mutants, partition's draw | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff run`, bank-24 | met |
 | Partition setup and output setup at SS | 0 | +3.2 ps and +3.4 ps | bank-24 (equal to bank-22), e5a00fb | met |
 | Partition hold at FF | 0 | +3.8 ps | bank-24 | met, less than flat timing's 4 to 6 ps |
@@ -36,17 +38,17 @@ route took down the spine, and the IR drop at the partitions' lumped terminals. 
 | Partition hold buffers | under 10% of cell area | 7.1% (1,036 cells, 83.7 um2) | bank-22, own check | met |
 | Partition utilization | 54% | 46.4%; three arrangements at 54% overflow global route | bank-22; bank-23, bank-25, bank-26 | open, pending |
 | Top setup at SS, placed | WNS -47 ps or better at this stage | -1.4 ps | top-65, 35df217 | met at placement |
-| Top setup at SS, global route | 0 | -54.8 ps | top-65, 35df217 | open, estimate |
-| Top setup at SS, routed | 0 | -88.6 ps (1,992 endpoints, the traversal ready inputs); -57.5 ps register to register; output setup met | `signoff run`, top-65, 23c2fb4; flat timing flat-05 | open, pending, estimate |
-| Top hold at SS and FF, routed | 0 | +6.8 ps at SS, +2.6 ps at FF | flat-05, on the routed top-65 | met, estimate |
-| Top slew | 320 ps at most | 150 pins over, 563.3 ps at the worst corridor landing buffer | `signoff run`, top-65 | open, pending, estimate |
-| Traversal ready inside the block | 613 ps outside | input setup -88.6 ps at SS: 293 ps inside, with the capturing register's clock 65.5 ps before the ports' mean arrival | `signoff run`, top-65 | open, estimate |
-| Top global route | no overflow | 0; M3 at 54% and M5 at 62% in the hub's band (67% and 70% in top-63) | top-65 | met |
-| Top detailed route, DRC, LVS | clean | 1,202 router violations after five passes, 1,172 in sign-off's routing check; 265 DRC markers in 16 rules on 245 of the die's 1,222 windows; 111 LVS shorts; no untapped n-well | `signoff run`, top-65 | open, pending |
-| Top die area | 103,245 um2 at most (goal) | 116,470 um2 | top-61, top-65 | open, pending |
-| Tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | 10.1 ps, 479.3 ps, 81.8 ps at SS (flat timing); the tap report gives 10.1 ps, 462.8 ps and 79.0 ps | flat-05 and the tap report of top-65 | met, estimate |
-| Flat timing across both levels | closed | SS func -96.0 ps, hold +6.8 ps at SS and +2.6 ps at FF, every crossing met at both corners | flat-05, on the routed top-65 | open, estimate |
-| Top IR drop | 2.5% | 8.17% VDD, 5.44% VSS at a partition's lumped terminal, equal in top-61 and top-65; 2.26% VDD at the worst spine cell | `signoff run`, top-65 | open, pending, estimate |
+| Top setup at SS, global route | 0 | -75.9 ps (top-65: -54.8 ps) | top-69, b2ac92a | open, estimate |
+| Top setup at SS, routed | 0 | -92.7 ps (1,929 endpoints, the traversal ready inputs); -57.5 ps register to register (top-65); output setup -9.4 ps on 3 far node bits of port 1 | `signoff run`, top-69, b2ac92a; flat timing flat-05 | open, pending, estimate |
+| Top hold at SS and FF, routed | 0 | +6.8 ps at SS, +4.0 ps at FF | flat-06, on the routed top-69 | met, estimate |
+| Top slew | 320 ps at most | 174 pins over, 557.3 ps at the worst corridor landing buffer | `signoff run`, top-69 | open, pending, estimate |
+| Traversal ready inside the block | 613 ps outside | input setup -92.7 ps at SS (top-69); in top-65 293 ps inside, with the capturing register's clock 65.5 ps before the ports' mean arrival | `signoff run`, top-69 and top-65 | open, estimate |
+| Top global route | no overflow | 0; M3 at 54% and M5 at 64% in the hub's band (67% and 70% in top-63) | top-69 | met |
+| Top detailed route, DRC, LVS | clean | 136 router violations after 16 passes, 138 in sign-off's routing check (53 shorts); 9 DRC markers in 4 rules on 245 of the die's 1,222 windows; 21 LVS shorts; no untapped n-well | `signoff run`, top-69 | open, pending |
+| Top die area | 103,245 um2 at most (goal) | 116,470 um2 | top-61 to top-69 | open, pending |
+| Tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | spread 11.2 ps and boundary skew 84.9 ps at SS (flat timing); the tap report gives 11.2 ps, 463.6 ps and 82.4 ps | flat-06 and the tap report of top-69 | met, estimate |
+| Flat timing across both levels | closed | SS func -96.3 ps, hold +6.8 ps at SS and +4.0 ps at FF, every crossing met at both corners | flat-06, on the routed top-69 | open, estimate |
+| Top IR drop | 2.5% | 9.44% VDD, 7.08% VSS at a partition's lumped terminal (top-65: 8.17% and 5.44%, before the partition stacks went to five cuts); 2.12% VDD at the worst spine cell | `signoff run`, top-69 | open, pending, estimate |
 | SLVT share of cells | 35% at most | 21.2% partition, 21.5% top | bank-22, top-65 | met |
 | Cells in all | about 89,000 planned | 57,847 at RTL freeze | top-53 synthesis | below plan |
 
@@ -64,29 +66,35 @@ Closed:
 - The partition: floorplan, grid, scan chains, clock tree, routing, GDS and views. Every check of its `signoff run`
   passes (runs bank-24 and bank-27); the die-area goal is open with its utilization, below.
 - The top taken from synthesis through the H-tree, global and detailed routing, fill, extraction and the GDS, with
-  `signoff run` in both modes at every corner (runs top-61 and top-65). Equivalence, the RTL match, gate simulation,
-  crossings, clocks, constraints, hold, output setup, power and the grid pass in top-65.
+  `signoff run` in both modes at every corner (runs top-61, top-65 and top-69). Equivalence, the RTL match, gate
+  simulation, crossings, clocks, constraints, hold, power, the grid and the mutants pass in top-69.
 - The routing plan of the spine (specification, section Routing plan), reviewed against the requirements (review
   rows R4-1 to R4-10), and the hub placed clear of the north partitions' response pins (run top-65): global route
   without overflow, and the band where those pins enter the spine is clean after the router's second pass.
+- The edge pins clear of the supply stacks and the partitions' stacks within M6's height limit (run top-69): no
+  router marker at the die's edges, and no M6 width marker.
 - The untapped n-wells: the fill stage gives the top's taps the partition's master, and the wells item passes in
   the full sign-off of top-65.
 - The tap report, flat timing on both extracted levels and the own checks (utilization, SLVT share, hold buffers,
   channels and pin sides, scan shift, four-state, taps, flat timing). On the routed top of top-65 every own check
-  passes but the partition's utilization and flat timing's setup at SS, both listed below.
+  passes but the partition's utilization and flat timing's setup at SS, both listed below; on top-69 the tap
+  report and flat timing were run again (flat-06), with the same result.
 - The hand-off views (`make handoff`, run handoff-01, from top-61) and the integration notes.
 
 Open, listed in `signoff/pending` or in the runs table:
 
-- The top's detailed route: five router passes leave 1,202 violations (run top-65), most of them in the response
-  select near the spine's axis, so DRC, routing and 111 LVS shorts fail. The fifth pass still halved the count (2,580
-  to 1,202), and a longer bound has not been run to its end. The ECO stage routed every net again
-  over the existing wires and was stopped; the flow does without it for now.
-- Top setup at SS: -88.6 ps routed (top-65; top-61: -131.5 ps). The worst paths are the traversal ready inputs,
-  whose capturing registers' clock arrives 65.5 ps before the ports' mean arrival, and, register to register,
-  -57.5 ps into the core control's miss events and -51 ps into the park table and the lookup's compare.
-- The corridor spans that the global route took down the spine on M5: 150 pins over the 320 ps slew limit.
-- The top's IR drop at the partitions' lumped terminals (8.17%); the worst spine cell drops 2.26%.
+- The top's detailed route: 16 router passes leave 136 violations (run top-69), 126 of sign-off's 138 in one spot of
+  the response select beside the stack column of the M9 strap at x 127.656 um, so DRC (9 markers), routing and 21
+  LVS shorts fail. From the twelfth pass the count fell by less than a tenth a pass. The ECO stage's router session
+  now takes only the cleared nets (trial bank-28 on the partition) but has not run at the top; the flow does
+  without it for now.
+- Top setup at SS: -92.7 ps routed (top-69; top-65: -88.6 ps; top-61: -131.5 ps). The worst paths are the traversal
+  ready inputs, whose capturing registers' clock arrives 65.5 ps before the ports' mean arrival (top-65), and,
+  register to register, -57.5 ps into the core control's miss events and -51 ps into the park table and the
+  lookup's compare. Output setup misses by 9.4 ps on three far node bits of port 1, whose pins moved outward.
+- The corridor spans that the global route took down the spine on M5: 174 pins over the 320 ps slew limit.
+- The top's IR drop at the partitions' lumped terminals (9.44%, up from 8.17% since the stacks into the
+  partitions' M5 straps have five cuts); the worst spine cell drops 2.12%.
 - The stages that read the top's SPEF into the database (ECO, final reports, tap report) leave most of the spine's
   drivers unannotated; flat timing and `signoff run` are not affected.
 - The partition's 54% utilization and the die-area goals: three macro arrangements at 54% overflow global route.
