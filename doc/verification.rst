@@ -327,7 +327,10 @@ The full sign-off run on the routed top of top-65 (``signoff run signoff/grunion
 top_dir=build/top65 -j 3``, commit 23c2fb4) catches 26 of 30 in the draw over all modules and meets its bar (26):
 it set mutant 18 (the bank's read valid in reset) aside by rule and redrew it, and the four survivors are mutants
 4, 11, 20 and 23 below. Its control draw catches 20 of 20. The earlier full run on top-61 (commit 921e15c) caught
-25 of 30, with mutant 18 among its five survivors.
+25 of 30, with mutant 18 among its five survivors. The full run on top-69 (``-D top_dir=build/top69 -j 14``, commit
+b2ac92a's layout) catches 26 of 30 again with the same four survivors; in that run mutant 17 (an SRAM address bit
+inverted at a macro pin) was set aside by rule, and mutant 18 was proved equivalent rather than set aside. Its
+control draw catches 20 of 20.
 
 Each survivor changes a value that no output reads in any state that the design can reach, so no test at the pins
 can catch it. The reasons follow, with the exact change of each mutant.
