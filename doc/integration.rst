@@ -359,7 +359,8 @@ Sign-off
      - SIGNOFF FAIL
      - setup at SS (-92.7 ps at the traversal ready inputs, 1,929 endpoints), output setup at SS (-9.4 ps, 3
        endpoints), slew (174 pins, corridor spans), routing (138 violations, 53 shorts), DRC (9 markers in 4 rules
-       on 245 of 1,222 windows), LVS (21 shorts), IR drop (9.44%), the record of figures
+       on 245 of 1,222 windows), LVS (21 shorts), IR drop (9.44%); a second full run of the same layout with
+       ``--record`` wrote the top's figures into ``runs/signoff.csv``, against which later runs are compared
    * - ``grunion_bvh``
      - top-65
      - SIGNOFF FAIL

@@ -88,7 +88,9 @@ Fill, GDS and sign-off of top-69
 Fill, extraction, the GDS with the partition in all four copies and the tap report ran on the router's database
 (``TOP_ECO=0``) on 12 threads in 5 minutes, and ``signoff run`` ran in full on it (``-D top_dir=build/top69``, 14
 jobs, 30 minutes). Verdict: SIGNOFF FAIL, 21 groups passed; failed: slack; open: routing, ir, drc, lvs, electrical,
-levels, goals, record.
+levels, goals, record. A second full run of the same layout with ``--record`` (11 jobs) gave the same figures and
+wrote them to ``runs/signoff.csv``, the first row of the top there; its record item failed only on the pending
+row that said no row existed, which is now removed.
 
 ==========================  ===================================  ===================================
 item                        top-65                               top-69
