@@ -148,8 +148,8 @@ Each port's ``rsp_ready``, ``rsp_valid``, ``req_ready`` and ``req_valid`` pins s
 Power
 -----
 
-The supply pins are the M9 straps of the top grid, 1.6 um wide and 459 um long: 11 for VDD at x = 19.656 to
-235.656 um and 12 for VSS at x = 8.856 to 246.456 um, each 21.6 um apart.
+The supply pins are the M9 straps of the top grid, 1.6 um wide and 459 um long: 11 for VDD at x = 23.976 to
+239.976 um and 11 for VSS at x = 13.176 to 229.176 um, each 21.6 um apart (centres, from run top-70's grid).
 
 The block draws 163.2 mW at TT in the sign-off's workload, the sustained hit traffic of the testbench, with each
 SRAM counted at 3 mW above its Liberty power for the full read rate (top-61, estimate). At 0.7 V that is 233 mA on

@@ -857,6 +857,12 @@ partition straps and to the spine's grid, with feed points over the macro rows a
 partition's M5 strap to an M8 strap has at most five cuts in its column, so that its M6 landing, on a horizontal
 layer, stays under M6's 0.64 um limit on height (rule M6.W.2; fourteen cuts made it 1.536 um in run top-65).
 
+The M8 straps over the partitions stand every 5.4 um per supply, so that each M5 strap is fed every 5.4 um along
+the macro rows; at 10.8 um (run top-69) the five-cut stacks carried a partition's current through half as many
+crossings. The M9 straps stand every 10.8 um, alternately VDD and VSS, placed so that the spine's axis lies
+half-way between two of them, 5.4 um from each: the response select of both traversal ports packs at the axis, and
+a strap 1.08 um beside it (run top-69) left the router's markers beside its stack column.
+
 The static drop limit is 3% per rail at TT. The partition and the top share it, since their drops add: 0.5% inside a
 partition and 2.5% at the top. The top carries the larger share because the macro current enters through the top
 grid. Each macro is counted at 3 mW on top of its Liberty power, about 6 mW each and about 30 mW over a partition's

@@ -100,111 +100,116 @@ load_ff = 4.0
 # and fakeram_256x128 is no macro of the top's layout, so macro_mw is not set.
 [power]
 sources.VDD = [
-  ["M9", 19.656, 32.832], ["M9", 19.656, 53.832], ["M9", 19.656, 74.832], ["M9", 19.656, 95.832],
-  ["M9", 19.656, 116.832], ["M9", 19.656, 133.728], ["M9", 19.656, 154.728], ["M9", 19.656, 175.728],
-  ["M9", 19.656, 196.728], ["M9", 19.656, 217.728], ["M9", 19.656, 246.672], ["M9", 19.656, 267.672],
-  ["M9", 19.656, 288.672], ["M9", 19.656, 309.672], ["M9", 19.656, 330.672], ["M9", 19.656, 347.568],
-  ["M9", 19.656, 368.568], ["M9", 19.656, 389.568], ["M9", 19.656, 410.568], ["M9", 19.656, 431.568],
-  ["M9", 41.256, 32.832], ["M9", 41.256, 53.832], ["M9", 41.256, 74.832], ["M9", 41.256, 95.832],
-  ["M9", 41.256, 116.832], ["M9", 41.256, 133.728], ["M9", 41.256, 154.728], ["M9", 41.256, 175.728],
-  ["M9", 41.256, 196.728], ["M9", 41.256, 217.728], ["M9", 41.256, 246.672], ["M9", 41.256, 267.672],
-  ["M9", 41.256, 288.672], ["M9", 41.256, 309.672], ["M9", 41.256, 330.672], ["M9", 41.256, 347.568],
-  ["M9", 41.256, 368.568], ["M9", 41.256, 389.568], ["M9", 41.256, 410.568], ["M9", 41.256, 431.568],
-  ["M9", 62.856, 32.832], ["M9", 62.856, 53.832], ["M9", 62.856, 74.832], ["M9", 62.856, 95.832],
-  ["M9", 62.856, 116.832], ["M9", 62.856, 133.728], ["M9", 62.856, 154.728], ["M9", 62.856, 175.728],
-  ["M9", 62.856, 196.728], ["M9", 62.856, 217.728], ["M9", 62.856, 246.672], ["M9", 62.856, 267.672],
-  ["M9", 62.856, 288.672], ["M9", 62.856, 309.672], ["M9", 62.856, 330.672], ["M9", 62.856, 347.568],
-  ["M9", 62.856, 368.568], ["M9", 62.856, 389.568], ["M9", 62.856, 410.568], ["M9", 62.856, 431.568],
-  ["M9", 84.456, 32.832], ["M9", 84.456, 53.832], ["M9", 84.456, 74.832], ["M9", 84.456, 95.832],
-  ["M9", 84.456, 116.832], ["M9", 84.456, 133.728], ["M9", 84.456, 154.728], ["M9", 84.456, 175.728],
-  ["M9", 84.456, 196.728], ["M9", 84.456, 217.728], ["M9", 84.456, 246.672], ["M9", 84.456, 267.672],
-  ["M9", 84.456, 288.672], ["M9", 84.456, 309.672], ["M9", 84.456, 330.672], ["M9", 84.456, 347.568],
-  ["M9", 84.456, 368.568], ["M9", 84.456, 389.568], ["M9", 84.456, 410.568], ["M9", 84.456, 431.568],
-  ["M9", 106.056, 32.832], ["M9", 106.056, 53.832], ["M9", 106.056, 74.832], ["M9", 106.056, 95.832],
-  ["M9", 106.056, 116.832], ["M9", 106.056, 133.728], ["M9", 106.056, 154.728], ["M9", 106.056, 175.728],
-  ["M9", 106.056, 196.728], ["M9", 106.056, 217.728], ["M9", 106.056, 246.672], ["M9", 106.056, 267.672],
-  ["M9", 106.056, 288.672], ["M9", 106.056, 309.672], ["M9", 106.056, 330.672], ["M9", 106.056, 347.568],
-  ["M9", 106.056, 368.568], ["M9", 106.056, 389.568], ["M9", 106.056, 410.568], ["M9", 106.056, 431.568],
-  ["M9", 127.656, 32.832], ["M9", 127.656, 53.832], ["M9", 127.656, 74.832], ["M9", 127.656, 95.832],
-  ["M9", 127.656, 116.832], ["M9", 127.656, 133.728], ["M9", 127.656, 154.728], ["M9", 127.656, 175.728],
-  ["M9", 127.656, 196.728], ["M9", 127.656, 217.728], ["M9", 127.656, 246.672], ["M9", 127.656, 267.672],
-  ["M9", 127.656, 288.672], ["M9", 127.656, 309.672], ["M9", 127.656, 330.672], ["M9", 127.656, 347.568],
-  ["M9", 127.656, 368.568], ["M9", 127.656, 389.568], ["M9", 127.656, 410.568], ["M9", 127.656, 431.568],
-  ["M9", 149.256, 32.832], ["M9", 149.256, 53.832], ["M9", 149.256, 74.832], ["M9", 149.256, 95.832],
-  ["M9", 149.256, 116.832], ["M9", 149.256, 133.728], ["M9", 149.256, 154.728], ["M9", 149.256, 175.728],
-  ["M9", 149.256, 196.728], ["M9", 149.256, 217.728], ["M9", 149.256, 246.672], ["M9", 149.256, 267.672],
-  ["M9", 149.256, 288.672], ["M9", 149.256, 309.672], ["M9", 149.256, 330.672], ["M9", 149.256, 347.568],
-  ["M9", 149.256, 368.568], ["M9", 149.256, 389.568], ["M9", 149.256, 410.568], ["M9", 149.256, 431.568],
-  ["M9", 170.856, 32.832], ["M9", 170.856, 53.832], ["M9", 170.856, 74.832], ["M9", 170.856, 95.832],
-  ["M9", 170.856, 116.832], ["M9", 170.856, 133.728], ["M9", 170.856, 154.728], ["M9", 170.856, 175.728],
-  ["M9", 170.856, 196.728], ["M9", 170.856, 217.728], ["M9", 170.856, 246.672], ["M9", 170.856, 267.672],
-  ["M9", 170.856, 288.672], ["M9", 170.856, 309.672], ["M9", 170.856, 330.672], ["M9", 170.856, 347.568],
-  ["M9", 170.856, 368.568], ["M9", 170.856, 389.568], ["M9", 170.856, 410.568], ["M9", 170.856, 431.568],
-  ["M9", 192.456, 32.832], ["M9", 192.456, 53.832], ["M9", 192.456, 74.832], ["M9", 192.456, 95.832],
-  ["M9", 192.456, 116.832], ["M9", 192.456, 133.728], ["M9", 192.456, 154.728], ["M9", 192.456, 175.728],
-  ["M9", 192.456, 196.728], ["M9", 192.456, 217.728], ["M9", 192.456, 246.672], ["M9", 192.456, 267.672],
-  ["M9", 192.456, 288.672], ["M9", 192.456, 309.672], ["M9", 192.456, 330.672], ["M9", 192.456, 347.568],
-  ["M9", 192.456, 368.568], ["M9", 192.456, 389.568], ["M9", 192.456, 410.568], ["M9", 192.456, 431.568],
-  ["M9", 214.056, 32.832], ["M9", 214.056, 53.832], ["M9", 214.056, 74.832], ["M9", 214.056, 95.832],
-  ["M9", 214.056, 116.832], ["M9", 214.056, 133.728], ["M9", 214.056, 154.728], ["M9", 214.056, 175.728],
-  ["M9", 214.056, 196.728], ["M9", 214.056, 217.728], ["M9", 214.056, 246.672], ["M9", 214.056, 267.672],
-  ["M9", 214.056, 288.672], ["M9", 214.056, 309.672], ["M9", 214.056, 330.672], ["M9", 214.056, 347.568],
-  ["M9", 214.056, 368.568], ["M9", 214.056, 389.568], ["M9", 214.056, 410.568], ["M9", 214.056, 431.568],
+  ["M9", 23.976, 32.832], ["M9", 23.976, 53.832], ["M9", 23.976, 74.832], ["M9", 23.976, 95.832],
+  ["M9", 23.976, 116.832], ["M9", 23.976, 133.728], ["M9", 23.976, 154.728], ["M9", 23.976, 175.728],
+  ["M9", 23.976, 196.728], ["M9", 23.976, 217.728], ["M9", 23.976, 246.672], ["M9", 23.976, 267.672],
+  ["M9", 23.976, 288.672], ["M9", 23.976, 309.672], ["M9", 23.976, 330.672], ["M9", 23.976, 347.568],
+  ["M9", 23.976, 368.568], ["M9", 23.976, 389.568], ["M9", 23.976, 410.568], ["M9", 23.976, 431.568],
+  ["M9", 45.576, 32.832], ["M9", 45.576, 53.832], ["M9", 45.576, 74.832], ["M9", 45.576, 95.832],
+  ["M9", 45.576, 116.832], ["M9", 45.576, 133.728], ["M9", 45.576, 154.728], ["M9", 45.576, 175.728],
+  ["M9", 45.576, 196.728], ["M9", 45.576, 217.728], ["M9", 45.576, 246.672], ["M9", 45.576, 267.672],
+  ["M9", 45.576, 288.672], ["M9", 45.576, 309.672], ["M9", 45.576, 330.672], ["M9", 45.576, 347.568],
+  ["M9", 45.576, 368.568], ["M9", 45.576, 389.568], ["M9", 45.576, 410.568], ["M9", 45.576, 431.568],
+  ["M9", 67.176, 32.832], ["M9", 67.176, 53.832], ["M9", 67.176, 74.832], ["M9", 67.176, 95.832],
+  ["M9", 67.176, 116.832], ["M9", 67.176, 133.728], ["M9", 67.176, 154.728], ["M9", 67.176, 175.728],
+  ["M9", 67.176, 196.728], ["M9", 67.176, 217.728], ["M9", 67.176, 246.672], ["M9", 67.176, 267.672],
+  ["M9", 67.176, 288.672], ["M9", 67.176, 309.672], ["M9", 67.176, 330.672], ["M9", 67.176, 347.568],
+  ["M9", 67.176, 368.568], ["M9", 67.176, 389.568], ["M9", 67.176, 410.568], ["M9", 67.176, 431.568],
+  ["M9", 88.776, 32.832], ["M9", 88.776, 53.832], ["M9", 88.776, 74.832], ["M9", 88.776, 95.832],
+  ["M9", 88.776, 116.832], ["M9", 88.776, 133.728], ["M9", 88.776, 154.728], ["M9", 88.776, 175.728],
+  ["M9", 88.776, 196.728], ["M9", 88.776, 217.728], ["M9", 88.776, 246.672], ["M9", 88.776, 267.672],
+  ["M9", 88.776, 288.672], ["M9", 88.776, 309.672], ["M9", 88.776, 330.672], ["M9", 88.776, 347.568],
+  ["M9", 88.776, 368.568], ["M9", 88.776, 389.568], ["M9", 88.776, 410.568], ["M9", 88.776, 431.568],
+  ["M9", 110.376, 32.832], ["M9", 110.376, 53.832], ["M9", 110.376, 74.832], ["M9", 110.376, 95.832],
+  ["M9", 110.376, 116.832], ["M9", 110.376, 133.728], ["M9", 110.376, 154.728], ["M9", 110.376, 175.728],
+  ["M9", 110.376, 196.728], ["M9", 110.376, 217.728], ["M9", 110.376, 246.672], ["M9", 110.376, 267.672],
+  ["M9", 110.376, 288.672], ["M9", 110.376, 309.672], ["M9", 110.376, 330.672], ["M9", 110.376, 347.568],
+  ["M9", 110.376, 368.568], ["M9", 110.376, 389.568], ["M9", 110.376, 410.568], ["M9", 110.376, 431.568],
+  ["M9", 131.976, 32.832], ["M9", 131.976, 53.832], ["M9", 131.976, 74.832], ["M9", 131.976, 95.832],
+  ["M9", 131.976, 116.832], ["M9", 131.976, 133.728], ["M9", 131.976, 154.728], ["M9", 131.976, 175.728],
+  ["M9", 131.976, 196.728], ["M9", 131.976, 217.728], ["M9", 131.976, 246.672], ["M9", 131.976, 267.672],
+  ["M9", 131.976, 288.672], ["M9", 131.976, 309.672], ["M9", 131.976, 330.672], ["M9", 131.976, 347.568],
+  ["M9", 131.976, 368.568], ["M9", 131.976, 389.568], ["M9", 131.976, 410.568], ["M9", 131.976, 431.568],
+  ["M9", 153.576, 32.832], ["M9", 153.576, 53.832], ["M9", 153.576, 74.832], ["M9", 153.576, 95.832],
+  ["M9", 153.576, 116.832], ["M9", 153.576, 133.728], ["M9", 153.576, 154.728], ["M9", 153.576, 175.728],
+  ["M9", 153.576, 196.728], ["M9", 153.576, 217.728], ["M9", 153.576, 246.672], ["M9", 153.576, 267.672],
+  ["M9", 153.576, 288.672], ["M9", 153.576, 309.672], ["M9", 153.576, 330.672], ["M9", 153.576, 347.568],
+  ["M9", 153.576, 368.568], ["M9", 153.576, 389.568], ["M9", 153.576, 410.568], ["M9", 153.576, 431.568],
+  ["M9", 175.176, 32.832], ["M9", 175.176, 53.832], ["M9", 175.176, 74.832], ["M9", 175.176, 95.832],
+  ["M9", 175.176, 116.832], ["M9", 175.176, 133.728], ["M9", 175.176, 154.728], ["M9", 175.176, 175.728],
+  ["M9", 175.176, 196.728], ["M9", 175.176, 217.728], ["M9", 175.176, 246.672], ["M9", 175.176, 267.672],
+  ["M9", 175.176, 288.672], ["M9", 175.176, 309.672], ["M9", 175.176, 330.672], ["M9", 175.176, 347.568],
+  ["M9", 175.176, 368.568], ["M9", 175.176, 389.568], ["M9", 175.176, 410.568], ["M9", 175.176, 431.568],
+  ["M9", 196.776, 32.832], ["M9", 196.776, 53.832], ["M9", 196.776, 74.832], ["M9", 196.776, 95.832],
+  ["M9", 196.776, 116.832], ["M9", 196.776, 133.728], ["M9", 196.776, 154.728], ["M9", 196.776, 175.728],
+  ["M9", 196.776, 196.728], ["M9", 196.776, 217.728], ["M9", 196.776, 246.672], ["M9", 196.776, 267.672],
+  ["M9", 196.776, 288.672], ["M9", 196.776, 309.672], ["M9", 196.776, 330.672], ["M9", 196.776, 347.568],
+  ["M9", 196.776, 368.568], ["M9", 196.776, 389.568], ["M9", 196.776, 410.568], ["M9", 196.776, 431.568],
+  ["M9", 218.376, 32.832], ["M9", 218.376, 53.832], ["M9", 218.376, 74.832], ["M9", 218.376, 95.832],
+  ["M9", 218.376, 116.832], ["M9", 218.376, 133.728], ["M9", 218.376, 154.728], ["M9", 218.376, 175.728],
+  ["M9", 218.376, 196.728], ["M9", 218.376, 217.728], ["M9", 218.376, 246.672], ["M9", 218.376, 267.672],
+  ["M9", 218.376, 288.672], ["M9", 218.376, 309.672], ["M9", 218.376, 330.672], ["M9", 218.376, 347.568],
+  ["M9", 218.376, 368.568], ["M9", 218.376, 389.568], ["M9", 218.376, 410.568], ["M9", 218.376, 431.568],
+  ["M9", 239.976, 32.832], ["M9", 239.976, 53.832], ["M9", 239.976, 74.832], ["M9", 239.976, 95.832],
+  ["M9", 239.976, 116.832], ["M9", 239.976, 133.728], ["M9", 239.976, 154.728], ["M9", 239.976, 175.728],
+  ["M9", 239.976, 196.728], ["M9", 239.976, 217.728], ["M9", 239.976, 246.672], ["M9", 239.976, 267.672],
+  ["M9", 239.976, 288.672], ["M9", 239.976, 309.672], ["M9", 239.976, 330.672], ["M9", 239.976, 347.568],
+  ["M9", 239.976, 368.568], ["M9", 239.976, 389.568], ["M9", 239.976, 410.568], ["M9", 239.976, 431.568],
 ]
 sources.VSS = [
-  ["M9", 8.856, 32.832], ["M9", 8.856, 53.832], ["M9", 8.856, 74.832], ["M9", 8.856, 95.832],
-  ["M9", 8.856, 116.832], ["M9", 8.856, 133.728], ["M9", 8.856, 154.728], ["M9", 8.856, 175.728],
-  ["M9", 8.856, 196.728], ["M9", 8.856, 217.728], ["M9", 8.856, 246.672], ["M9", 8.856, 267.672],
-  ["M9", 8.856, 288.672], ["M9", 8.856, 309.672], ["M9", 8.856, 330.672], ["M9", 8.856, 347.568],
-  ["M9", 8.856, 368.568], ["M9", 8.856, 389.568], ["M9", 8.856, 410.568], ["M9", 8.856, 431.568],
-  ["M9", 30.456, 32.832], ["M9", 30.456, 53.832], ["M9", 30.456, 74.832], ["M9", 30.456, 95.832],
-  ["M9", 30.456, 116.832], ["M9", 30.456, 133.728], ["M9", 30.456, 154.728], ["M9", 30.456, 175.728],
-  ["M9", 30.456, 196.728], ["M9", 30.456, 217.728], ["M9", 30.456, 246.672], ["M9", 30.456, 267.672],
-  ["M9", 30.456, 288.672], ["M9", 30.456, 309.672], ["M9", 30.456, 330.672], ["M9", 30.456, 347.568],
-  ["M9", 30.456, 368.568], ["M9", 30.456, 389.568], ["M9", 30.456, 410.568], ["M9", 30.456, 431.568],
-  ["M9", 52.056, 32.832], ["M9", 52.056, 53.832], ["M9", 52.056, 74.832], ["M9", 52.056, 95.832],
-  ["M9", 52.056, 116.832], ["M9", 52.056, 133.728], ["M9", 52.056, 154.728], ["M9", 52.056, 175.728],
-  ["M9", 52.056, 196.728], ["M9", 52.056, 217.728], ["M9", 52.056, 246.672], ["M9", 52.056, 267.672],
-  ["M9", 52.056, 288.672], ["M9", 52.056, 309.672], ["M9", 52.056, 330.672], ["M9", 52.056, 347.568],
-  ["M9", 52.056, 368.568], ["M9", 52.056, 389.568], ["M9", 52.056, 410.568], ["M9", 52.056, 431.568],
-  ["M9", 73.656, 32.832], ["M9", 73.656, 53.832], ["M9", 73.656, 74.832], ["M9", 73.656, 95.832],
-  ["M9", 73.656, 116.832], ["M9", 73.656, 133.728], ["M9", 73.656, 154.728], ["M9", 73.656, 175.728],
-  ["M9", 73.656, 196.728], ["M9", 73.656, 217.728], ["M9", 73.656, 246.672], ["M9", 73.656, 267.672],
-  ["M9", 73.656, 288.672], ["M9", 73.656, 309.672], ["M9", 73.656, 330.672], ["M9", 73.656, 347.568],
-  ["M9", 73.656, 368.568], ["M9", 73.656, 389.568], ["M9", 73.656, 410.568], ["M9", 73.656, 431.568],
-  ["M9", 95.256, 32.832], ["M9", 95.256, 53.832], ["M9", 95.256, 74.832], ["M9", 95.256, 95.832],
-  ["M9", 95.256, 116.832], ["M9", 95.256, 133.728], ["M9", 95.256, 154.728], ["M9", 95.256, 175.728],
-  ["M9", 95.256, 196.728], ["M9", 95.256, 217.728], ["M9", 95.256, 246.672], ["M9", 95.256, 267.672],
-  ["M9", 95.256, 288.672], ["M9", 95.256, 309.672], ["M9", 95.256, 330.672], ["M9", 95.256, 347.568],
-  ["M9", 95.256, 368.568], ["M9", 95.256, 389.568], ["M9", 95.256, 410.568], ["M9", 95.256, 431.568],
-  ["M9", 116.856, 32.832], ["M9", 116.856, 53.832], ["M9", 116.856, 74.832], ["M9", 116.856, 95.832],
-  ["M9", 116.856, 116.832], ["M9", 116.856, 133.728], ["M9", 116.856, 154.728], ["M9", 116.856, 175.728],
-  ["M9", 116.856, 196.728], ["M9", 116.856, 217.728], ["M9", 116.856, 246.672], ["M9", 116.856, 267.672],
-  ["M9", 116.856, 288.672], ["M9", 116.856, 309.672], ["M9", 116.856, 330.672], ["M9", 116.856, 347.568],
-  ["M9", 116.856, 368.568], ["M9", 116.856, 389.568], ["M9", 116.856, 410.568], ["M9", 116.856, 431.568],
-  ["M9", 138.456, 32.832], ["M9", 138.456, 53.832], ["M9", 138.456, 74.832], ["M9", 138.456, 95.832],
-  ["M9", 138.456, 116.832], ["M9", 138.456, 133.728], ["M9", 138.456, 154.728], ["M9", 138.456, 175.728],
-  ["M9", 138.456, 196.728], ["M9", 138.456, 217.728], ["M9", 138.456, 246.672], ["M9", 138.456, 267.672],
-  ["M9", 138.456, 288.672], ["M9", 138.456, 309.672], ["M9", 138.456, 330.672], ["M9", 138.456, 347.568],
-  ["M9", 138.456, 368.568], ["M9", 138.456, 389.568], ["M9", 138.456, 410.568], ["M9", 138.456, 431.568],
-  ["M9", 160.056, 32.832], ["M9", 160.056, 53.832], ["M9", 160.056, 74.832], ["M9", 160.056, 95.832],
-  ["M9", 160.056, 116.832], ["M9", 160.056, 133.728], ["M9", 160.056, 154.728], ["M9", 160.056, 175.728],
-  ["M9", 160.056, 196.728], ["M9", 160.056, 217.728], ["M9", 160.056, 246.672], ["M9", 160.056, 267.672],
-  ["M9", 160.056, 288.672], ["M9", 160.056, 309.672], ["M9", 160.056, 330.672], ["M9", 160.056, 347.568],
-  ["M9", 160.056, 368.568], ["M9", 160.056, 389.568], ["M9", 160.056, 410.568], ["M9", 160.056, 431.568],
-  ["M9", 181.656, 32.832], ["M9", 181.656, 53.832], ["M9", 181.656, 74.832], ["M9", 181.656, 95.832],
-  ["M9", 181.656, 116.832], ["M9", 181.656, 133.728], ["M9", 181.656, 154.728], ["M9", 181.656, 175.728],
-  ["M9", 181.656, 196.728], ["M9", 181.656, 217.728], ["M9", 181.656, 246.672], ["M9", 181.656, 267.672],
-  ["M9", 181.656, 288.672], ["M9", 181.656, 309.672], ["M9", 181.656, 330.672], ["M9", 181.656, 347.568],
-  ["M9", 181.656, 368.568], ["M9", 181.656, 389.568], ["M9", 181.656, 410.568], ["M9", 181.656, 431.568],
-  ["M9", 203.256, 32.832], ["M9", 203.256, 53.832], ["M9", 203.256, 74.832], ["M9", 203.256, 95.832],
-  ["M9", 203.256, 116.832], ["M9", 203.256, 133.728], ["M9", 203.256, 154.728], ["M9", 203.256, 175.728],
-  ["M9", 203.256, 196.728], ["M9", 203.256, 217.728], ["M9", 203.256, 246.672], ["M9", 203.256, 267.672],
-  ["M9", 203.256, 288.672], ["M9", 203.256, 309.672], ["M9", 203.256, 330.672], ["M9", 203.256, 347.568],
-  ["M9", 203.256, 368.568], ["M9", 203.256, 389.568], ["M9", 203.256, 410.568], ["M9", 203.256, 431.568],
-  ["M9", 224.856, 32.832], ["M9", 224.856, 53.832], ["M9", 224.856, 74.832], ["M9", 224.856, 95.832],
-  ["M9", 224.856, 116.832], ["M9", 224.856, 133.728], ["M9", 224.856, 154.728], ["M9", 224.856, 175.728],
-  ["M9", 224.856, 196.728], ["M9", 224.856, 217.728], ["M9", 224.856, 246.672], ["M9", 224.856, 267.672],
-  ["M9", 224.856, 288.672], ["M9", 224.856, 309.672], ["M9", 224.856, 330.672], ["M9", 224.856, 347.568],
-  ["M9", 224.856, 368.568], ["M9", 224.856, 389.568], ["M9", 224.856, 410.568], ["M9", 224.856, 431.568],
+  ["M9", 13.176, 32.832], ["M9", 13.176, 53.832], ["M9", 13.176, 74.832], ["M9", 13.176, 95.832],
+  ["M9", 13.176, 116.832], ["M9", 13.176, 133.728], ["M9", 13.176, 154.728], ["M9", 13.176, 175.728],
+  ["M9", 13.176, 196.728], ["M9", 13.176, 217.728], ["M9", 13.176, 246.672], ["M9", 13.176, 267.672],
+  ["M9", 13.176, 288.672], ["M9", 13.176, 309.672], ["M9", 13.176, 330.672], ["M9", 13.176, 347.568],
+  ["M9", 13.176, 368.568], ["M9", 13.176, 389.568], ["M9", 13.176, 410.568], ["M9", 13.176, 431.568],
+  ["M9", 34.776, 32.832], ["M9", 34.776, 53.832], ["M9", 34.776, 74.832], ["M9", 34.776, 95.832],
+  ["M9", 34.776, 116.832], ["M9", 34.776, 133.728], ["M9", 34.776, 154.728], ["M9", 34.776, 175.728],
+  ["M9", 34.776, 196.728], ["M9", 34.776, 217.728], ["M9", 34.776, 246.672], ["M9", 34.776, 267.672],
+  ["M9", 34.776, 288.672], ["M9", 34.776, 309.672], ["M9", 34.776, 330.672], ["M9", 34.776, 347.568],
+  ["M9", 34.776, 368.568], ["M9", 34.776, 389.568], ["M9", 34.776, 410.568], ["M9", 34.776, 431.568],
+  ["M9", 56.376, 32.832], ["M9", 56.376, 53.832], ["M9", 56.376, 74.832], ["M9", 56.376, 95.832],
+  ["M9", 56.376, 116.832], ["M9", 56.376, 133.728], ["M9", 56.376, 154.728], ["M9", 56.376, 175.728],
+  ["M9", 56.376, 196.728], ["M9", 56.376, 217.728], ["M9", 56.376, 246.672], ["M9", 56.376, 267.672],
+  ["M9", 56.376, 288.672], ["M9", 56.376, 309.672], ["M9", 56.376, 330.672], ["M9", 56.376, 347.568],
+  ["M9", 56.376, 368.568], ["M9", 56.376, 389.568], ["M9", 56.376, 410.568], ["M9", 56.376, 431.568],
+  ["M9", 77.976, 32.832], ["M9", 77.976, 53.832], ["M9", 77.976, 74.832], ["M9", 77.976, 95.832],
+  ["M9", 77.976, 116.832], ["M9", 77.976, 133.728], ["M9", 77.976, 154.728], ["M9", 77.976, 175.728],
+  ["M9", 77.976, 196.728], ["M9", 77.976, 217.728], ["M9", 77.976, 246.672], ["M9", 77.976, 267.672],
+  ["M9", 77.976, 288.672], ["M9", 77.976, 309.672], ["M9", 77.976, 330.672], ["M9", 77.976, 347.568],
+  ["M9", 77.976, 368.568], ["M9", 77.976, 389.568], ["M9", 77.976, 410.568], ["M9", 77.976, 431.568],
+  ["M9", 99.576, 32.832], ["M9", 99.576, 53.832], ["M9", 99.576, 74.832], ["M9", 99.576, 95.832],
+  ["M9", 99.576, 116.832], ["M9", 99.576, 133.728], ["M9", 99.576, 154.728], ["M9", 99.576, 175.728],
+  ["M9", 99.576, 196.728], ["M9", 99.576, 217.728], ["M9", 99.576, 246.672], ["M9", 99.576, 267.672],
+  ["M9", 99.576, 288.672], ["M9", 99.576, 309.672], ["M9", 99.576, 330.672], ["M9", 99.576, 347.568],
+  ["M9", 99.576, 368.568], ["M9", 99.576, 389.568], ["M9", 99.576, 410.568], ["M9", 99.576, 431.568],
+  ["M9", 121.176, 32.832], ["M9", 121.176, 53.832], ["M9", 121.176, 74.832], ["M9", 121.176, 95.832],
+  ["M9", 121.176, 116.832], ["M9", 121.176, 133.728], ["M9", 121.176, 154.728], ["M9", 121.176, 175.728],
+  ["M9", 121.176, 196.728], ["M9", 121.176, 217.728], ["M9", 121.176, 246.672], ["M9", 121.176, 267.672],
+  ["M9", 121.176, 288.672], ["M9", 121.176, 309.672], ["M9", 121.176, 330.672], ["M9", 121.176, 347.568],
+  ["M9", 121.176, 368.568], ["M9", 121.176, 389.568], ["M9", 121.176, 410.568], ["M9", 121.176, 431.568],
+  ["M9", 142.776, 32.832], ["M9", 142.776, 53.832], ["M9", 142.776, 74.832], ["M9", 142.776, 95.832],
+  ["M9", 142.776, 116.832], ["M9", 142.776, 133.728], ["M9", 142.776, 154.728], ["M9", 142.776, 175.728],
+  ["M9", 142.776, 196.728], ["M9", 142.776, 217.728], ["M9", 142.776, 246.672], ["M9", 142.776, 267.672],
+  ["M9", 142.776, 288.672], ["M9", 142.776, 309.672], ["M9", 142.776, 330.672], ["M9", 142.776, 347.568],
+  ["M9", 142.776, 368.568], ["M9", 142.776, 389.568], ["M9", 142.776, 410.568], ["M9", 142.776, 431.568],
+  ["M9", 164.376, 32.832], ["M9", 164.376, 53.832], ["M9", 164.376, 74.832], ["M9", 164.376, 95.832],
+  ["M9", 164.376, 116.832], ["M9", 164.376, 133.728], ["M9", 164.376, 154.728], ["M9", 164.376, 175.728],
+  ["M9", 164.376, 196.728], ["M9", 164.376, 217.728], ["M9", 164.376, 246.672], ["M9", 164.376, 267.672],
+  ["M9", 164.376, 288.672], ["M9", 164.376, 309.672], ["M9", 164.376, 330.672], ["M9", 164.376, 347.568],
+  ["M9", 164.376, 368.568], ["M9", 164.376, 389.568], ["M9", 164.376, 410.568], ["M9", 164.376, 431.568],
+  ["M9", 185.976, 32.832], ["M9", 185.976, 53.832], ["M9", 185.976, 74.832], ["M9", 185.976, 95.832],
+  ["M9", 185.976, 116.832], ["M9", 185.976, 133.728], ["M9", 185.976, 154.728], ["M9", 185.976, 175.728],
+  ["M9", 185.976, 196.728], ["M9", 185.976, 217.728], ["M9", 185.976, 246.672], ["M9", 185.976, 267.672],
+  ["M9", 185.976, 288.672], ["M9", 185.976, 309.672], ["M9", 185.976, 330.672], ["M9", 185.976, 347.568],
+  ["M9", 185.976, 368.568], ["M9", 185.976, 389.568], ["M9", 185.976, 410.568], ["M9", 185.976, 431.568],
+  ["M9", 207.576, 32.832], ["M9", 207.576, 53.832], ["M9", 207.576, 74.832], ["M9", 207.576, 95.832],
+  ["M9", 207.576, 116.832], ["M9", 207.576, 133.728], ["M9", 207.576, 154.728], ["M9", 207.576, 175.728],
+  ["M9", 207.576, 196.728], ["M9", 207.576, 217.728], ["M9", 207.576, 246.672], ["M9", 207.576, 267.672],
+  ["M9", 207.576, 288.672], ["M9", 207.576, 309.672], ["M9", 207.576, 330.672], ["M9", 207.576, 347.568],
+  ["M9", 207.576, 368.568], ["M9", 207.576, 389.568], ["M9", 207.576, 410.568], ["M9", 207.576, 431.568],
+  ["M9", 229.176, 32.832], ["M9", 229.176, 53.832], ["M9", 229.176, 74.832], ["M9", 229.176, 95.832],
+  ["M9", 229.176, 116.832], ["M9", 229.176, 133.728], ["M9", 229.176, 154.728], ["M9", 229.176, 175.728],
+  ["M9", 229.176, 196.728], ["M9", 229.176, 217.728], ["M9", 229.176, 246.672], ["M9", 229.176, 267.672],
+  ["M9", 229.176, 288.672], ["M9", 229.176, 309.672], ["M9", 229.176, 330.672], ["M9", 229.176, 347.568],
+  ["M9", 229.176, 368.568], ["M9", 229.176, 389.568], ["M9", 229.176, 410.568], ["M9", 229.176, 431.568],
 ]

@@ -82,13 +82,15 @@ proc snap_track {x offset pitch} {
   return [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
 }
 
-# The top grid's M9 straps stand every 10.8 um from 5.4 um inside the core (pdn.tcl), and the stacked vias
-# from the edge rows' M2 rails up to each strap take M3 to M8 in a column about 0.17 um wide at the strap's
-# centre. A pin beside such a column has no way into the die on its own layer: in run top-65 the router left 36
-# shorts and spacing markers against ten such columns at the south and north edge rows. Pins skip 0.25 um either
-# side of each strap's centre.
-set strap_first [expr {$edge + 5.4}]
+# The top grid's M9 straps stand every 10.8 um, placed so that the spine's axis lies half-way between two of
+# them (pdn.tcl computes the same offset from the placed partitions). The stacked vias from the rows' M2 rails up
+# to each strap take M3 to M8 in a column about 0.17 um wide at the strap's centre. A pin beside such a column
+# has no way into the die on its own layer: in run top-65 the router left 36 shorts and spacing markers against
+# ten such columns at the south and north edge rows. Pins skip 0.25 um either side of each strap's centre.
 set strap_pitch 10.8
+set strap_offset [expr {fmod($axis - $strap_pitch / 2 - $edge, $strap_pitch)}]
+set strap_first [expr {$edge + $strap_offset}]
+puts "STRAPS M9 every $strap_pitch um from [format %.3f $strap_first] um"
 set strap_keepout 0.25
 proc clear_of_straps {x} {
   global strap_first strap_pitch strap_keepout

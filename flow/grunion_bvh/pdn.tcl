@@ -35,20 +35,30 @@ foreach name {u_bank2 u_bank3} {
 # TOP GRID
 # M9 carries the supplies north to south at 21.6 um and holds the supply pins. The spine's rows take stacked
 # vias from M9 to M2, at most two cuts wide, so each stack column costs the north-south buses about 0.3 um of
-# M3, M5 and M7.
+# M3, M5 and M7. The straps stand so that the spine's axis lies half-way between two of them, 5.4 um from each:
+# the response select of both traversal ports packs at the axis, and with a strap 1.08 um east of it (offset
+# 5.4 um from the core, run top-69) 126 of the router's 136 markers after 16 passes lay beside that strap's stack
+# column, at x 125.5 to 129.6 um, y 85 to 97 um. floorplan.tcl keeps the edge pins off the same centres.
+set core [$block getCoreArea]
+set spine_axis [expr {([[[$block findInst u_bank2] getBBox] xMax] + [[[$block findInst u_bank3] getBBox] xMin]) \
+  / 2.0 / $dbu}]
+set strap_offset [expr {fmod($spine_axis - 5.4 - [$core xMin] / double($dbu), 10.8)}]
+puts [format "TOP GRID M9 straps from %.3f um inside the core, spine axis at %.3f um" $strap_offset $spine_axis]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset $strap_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
 # PARTITION GRID
-# M8 straps at 10.8 um over each partition feed its M5 straps every 10.8 um along both macro rows. pdngen leaves
+# M8 straps over each partition feed its M5 straps every 5.4 um per supply along both macro rows. pdngen leaves
 # the stacks out of the corridors. M8 stays off the spine, where its parallel run over the rails left them
-# unconnected.
+# unconnected, and carries no signals (the top routes M2 to M7). At 10.8 um per supply (run top-69) the grid's
+# worst node was a partition's terminal (9.44% VDD, 7.08% VSS), fed through the five-cut stacks at the two
+# crossings 3.5 and 7 um from it; twice the crossings halve the cuts' share of that path and its M5 length.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells bvh_bank -orient {R0 MY}
-add_pdn_stripe -grid banks -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid banks -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
 # A stack from an M5 strap to a 1.6 um M8 strap lands on M6, a horizontal layer, as one shape as tall as its cut
 # column, and M6 may be at most 0.64 um tall (rule M6.W.2: 124 markers at the partitions' spine edges in run
 # top-65, whose 14 cuts made it 1.536 um). Five cuts at 0.114 um make it 0.51 um.
