@@ -94,3 +94,7 @@ top-69,2026-12-24,b2ac92a,grunion_bvh,detailed route,,,,,136,,,global route of t
 bank-28,2026-12-24,a4cb0eb,bvh_bank,ECO trial,,,,,108,,,trial of the ECO stage's router session on bank-27's routed database (3 threads): wires of 215 nets cleared (every 40th) and guides of all other nets removed; track assignment took only the cleared nets (719 and 581 wires against 33866 and 26669); passes 1328 / 117 / 110 / 108 / 108; all 108 are M1 and M2 spacing on the clock nets that the trial cleared; a pass as long as a full one (about 8 min); not a flow run
 top-69,2026-12-24,b2ac92a,grunion_bvh,final,-92.7,-104700.0,4.0,0,138,7663.5,54867,fill GDS extraction and a full signoff run (-j 14; 30 min) on the router's database after 16 passes; SIGNOFF FAIL 21 passed; setup -92.7 ps on 1929 endpoints (ready inputs); output setup -9.4 ps on 3 far node bits of port 1; routing 138 violations and 53 shorts (top-65: 1172 and 364); DRC 9 in 4 rules (265 in 16; M6.W.2 gone); LVS 21 shorts (111); IR 9.44%/7.08% at the partition terminals (8.17/5.44; five-cut stacks) and 2.12% at the worst spine cell; slew 174 pins over (557.3 ps); mutants 26/30 control 20/20; taps 11.2/463.6/82.4 ps at SS
 flat-06,2026-12-24,b2ac92a,grunion_bvh,flat timing (routed),-96.3,-110698.2,4.0,,,,,routed and extracted top-69 with bank-27; SS func setup -96.3 hold +6.8; FF func +59.4 hold +4.0; shift met; spine to partition setup +208.7 hold +90.5/+32.1 ps at SS/FF; partition to spine +138.1 and hold +136.9/+63.5; tap spread 11.2 ps; boundary skew 84.9 ps; the own check fails on SS setup only
+top-70,2026-12-24,2a17655,grunion_bvh,global route,-59.9,-58546.9,10.0,0,,7667.9,54911,from the floorplan on 12 threads: M9 straps placed so the spine's axis lies 5.4 um from each (offset 9.72 um; top-69 had a strap 1.08 um east of the axis) and M8 over the partitions every 5.4 um per supply; global route no overflow; band use within 3% of top-69; corridor nets on M7 over a south partition 462 of 480 (446); own IR estimate on placement VDD 4.78% VSS 5.34% (top-69 8.38% and 6.44%); estimate
+top-70,2026-12-24,2a17655,grunion_bvh,detailed route,,,,,31,,,global route of top-70 on 12 threads with a bound of 16 passes in 1 h 52 min (peak 29.2 GB): 31776 / 12073 / 11359 / 2231 / 985 / 541 / 399 / 230 / 198 / 181 / 65 / 52 / 43 / 32 / 31 / 31; 22 at the spine's west edge x 94-95 y 18-19.4; 6 beside the stack column at x 121.176; 3 at x 128-129.4 y 93-95 (top-69: 126 in that spot)
+top-70,2026-12-24,2a17655,grunion_bvh,final,-86.3,-104200.0,0.4,0,29,7667.9,54911,fill GDS extraction taps and a full signoff run (-j 12; 38 min) on the router's database; SIGNOFF OPEN 22 passed (every miss on the pending list); routing 29 violations 9 shorts (top-69 138 and 53); DRC 2 markers of M4.S.2 (9 in 4 rules); LVS 8 shorts (21); setup -86.3 ps on 2062 endpoints (ready inputs); output setup -3.1 ps on 1 (-9.4 on 3); IR 5.14%/5.53% at the partition terminals (9.44/7.08); slew 172 pins 540.0 ps; mutants pass; taps SS spread 9.2 insertion 459.1 skew 78.9 ps and FF 7.5/290.3/55.2
+flat-07,2026-12-24,2a17655,grunion_bvh,flat timing (routed),-92.8,-114881.3,,,,,,routed and extracted top-70 with bank-27; the own flat check fails on SS func setup only (WNS -92.8 TNS -114881.3)

@@ -6,7 +6,7 @@ in four bank partitions of five 256x128 SRAMs, and answers two traversal units w
 miss. The partition `bvh_bank` is hardened once and placed four times, in mirrored pairs around a central spine
 that holds the request and response crossbar, the residency tables, the refill controller and the APB registers.
 
-![Routed top level (run top-69)](runs/grunion_bvh_route_top69.png)
+![Routed top level (run top-70)](runs/grunion_bvh_route_top70.png)
 
 The design is **not signed off**. Every check of the partition passes on its routed database (run bank-24, rebuilt
 on a new machine as bank-27 with equal figures); its verdict is SIGNOFF OPEN because the die-area goal of the locked
@@ -38,17 +38,17 @@ partitions' lumped terminals. Every failed item stands in
 | Partition hold buffers | under 10% of cell area | 7.1% (1,036 cells, 83.7 um2) | bank-22, own check | met |
 | Partition utilization | 54% | 46.4%; three arrangements at 54% overflow global route | bank-22; bank-23, bank-25, bank-26 | open, pending |
 | Top setup at SS, placed | WNS -47 ps or better at this stage | -1.4 ps | top-65, 35df217 | met at placement |
-| Top setup at SS, global route | 0 | -75.9 ps (top-65: -54.8 ps) | top-69, b2ac92a | open, estimate |
-| Top setup at SS, routed | 0 | -92.7 ps (1,929 endpoints, the traversal ready inputs); -57.5 ps register to register (top-65); output setup -9.4 ps on 3 far node bits of port 1 | `signoff run`, top-69, b2ac92a; flat timing flat-05 | open, pending, estimate |
+| Top setup at SS, global route | 0 | -59.9 ps (top-69: -75.9 ps) | top-70, 2a17655 | open, estimate |
+| Top setup at SS, routed | 0 | -86.3 ps (2,062 endpoints, the traversal ready inputs); -57.5 ps register to register (top-65); output setup -3.1 ps on 1 far node bit of port 0 | `signoff run`, top-70, 2a17655; flat timing flat-05 | open, pending, estimate |
 | Top hold at SS and FF, routed | 0 | +6.8 ps at SS, +4.0 ps at FF | flat-06, on the routed top-69 | met, estimate |
-| Top slew | 320 ps at most | 174 pins over, 557.3 ps at the worst corridor landing buffer | `signoff run`, top-69 | open, pending, estimate |
-| Traversal ready inside the block | 613 ps outside | input setup -92.7 ps at SS (top-69); in top-65 293 ps inside, with the capturing register's clock 65.5 ps before the ports' mean arrival | `signoff run`, top-69 and top-65 | open, estimate |
+| Top slew | 320 ps at most | 172 pins over, 540.0 ps at the worst corridor landing buffer | `signoff run`, top-70 | open, pending, estimate |
+| Traversal ready inside the block | 613 ps outside | input setup -86.3 ps at SS (top-70); in top-65 293 ps inside, with the capturing register's clock 65.5 ps before the ports' mean arrival | `signoff run`, top-70 and top-65 | open, estimate |
 | Top global route | no overflow | 0; M3 at 54% and M5 at 64% in the hub's band (67% and 70% in top-63) | top-69 | met |
-| Top detailed route, DRC, LVS | clean | 136 router violations after 16 passes, 138 in sign-off's routing check (53 shorts); 9 DRC markers in 4 rules on 245 of the die's 1,222 windows; 21 LVS shorts; no untapped n-well | `signoff run`, top-69 | open, pending |
+| Top detailed route, DRC, LVS | clean | 31 router violations after 16 passes, 29 in sign-off's routing check (9 shorts); 2 DRC markers of M4.S.2 on 245 of the die's 1,222 windows; 8 LVS shorts; no untapped n-well | `signoff run`, top-70 | open, pending |
 | Top die area | 103,245 um2 at most (goal) | 116,470 um2 | top-61 to top-69 | open, pending |
-| Tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | spread 11.2 ps and boundary skew 84.9 ps at SS (flat timing); the tap report gives 11.2 ps, 463.6 ps and 82.4 ps | flat-06 and the tap report of top-69 | met, estimate |
-| Flat timing across both levels | closed | SS func -96.3 ps, hold +6.8 ps at SS and +4.0 ps at FF, every crossing met at both corners | flat-06, on the routed top-69 | open, estimate |
-| Top IR drop | 2.5% | 9.44% VDD, 7.08% VSS at a partition's lumped terminal (top-65: 8.17% and 5.44%, before the partition stacks went to five cuts); 2.12% VDD at the worst spine cell | `signoff run`, top-69 | open, pending, estimate |
+| Tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | spread 11.2 ps and boundary skew 84.9 ps at SS (flat timing flat-06, top-69); the tap report of top-70 gives 9.2 ps, 459.1 ps and 78.9 ps at SS | flat-06 and the tap report of top-70 | met, estimate |
+| Flat timing across both levels | closed | SS func -92.8 ps (flat-07, top-70); hold +6.8 ps at SS and +4.0 ps at FF, every crossing met at both corners (flat-06, top-69) | flat-07 and flat-06 | open, estimate |
+| Top IR drop | 2.5% | 5.14% VDD, 5.53% VSS at a partition's lumped terminal (top-69: 9.44% and 7.08%, before the M8 straps over the partitions went to 5.4 um per supply); 2.12% VDD at the worst spine cell (top-69) | `signoff run`, top-70 | open, pending, estimate |
 | SLVT share of cells | 35% at most | 21.2% partition, 21.5% top | bank-22, top-65 | met |
 | Cells in all | about 89,000 planned | 57,847 at RTL freeze | top-53 synthesis | below plan |
 
@@ -83,18 +83,21 @@ Closed:
 
 Open, listed in `signoff/pending` or in the runs table:
 
-- The top's detailed route: 16 router passes leave 136 violations (run top-69), 126 of sign-off's 138 in one spot of
-  the response select beside the stack column of the M9 strap at x 127.656 um, so DRC (9 markers), routing and 21
-  LVS shorts fail. From the twelfth pass the count fell by less than a tenth a pass. The ECO stage's router session
+- The top's detailed route: 16 router passes leave 31 violations (run top-70; top-69: 136), 22 at the spine's west
+  edge among the corridor landings and 9 in the response select, so DRC (2 markers), routing (29) and 8 LVS shorts
+  fail. With the M9 straps 5.4 um either side of the axis the spot beside the axis fell from 126 markers to 3. The ECO stage's router session
   now takes only the cleared nets (trial bank-28 on the partition) but has not run at the top; the flow does
   without it for now.
-- Top setup at SS: -92.7 ps routed (top-69; top-65: -88.6 ps; top-61: -131.5 ps). The worst paths are the traversal
+- Top setup at SS: -86.3 ps routed (top-70; top-69: -92.7 ps; top-61: -131.5 ps). The worst paths are the traversal
   ready inputs, whose capturing registers' clock arrives 65.5 ps before the ports' mean arrival (top-65), and,
   register to register, -57.5 ps into the core control's miss events and -51 ps into the park table and the
-  lookup's compare. Output setup misses by 9.4 ps on three far node bits of port 1, whose pins moved outward.
-- The corridor spans that the global route took down the spine on M5: 174 pins over the 320 ps slew limit.
-- The top's IR drop at the partitions' lumped terminals (9.44%, up from 8.17% since the stacks into the
-  partitions' M5 straps have five cuts); the worst spine cell drops 2.12%.
+  lookup's compare. Output setup misses by 3.1 ps on one far node bit (top-70). The ready inputs and the node outputs of the same
+  registers need about 669 ps inside together against 600 ps, so the fix is in the RTL (registered ready).
+- The corridor spans' landings: 172 pins over the 320 ps slew limit (top-70); each span runs about 210 um
+  unbuffered and its wire sets the slew.
+- The top's IR drop at the partitions' lumped terminals (5.14% VDD, 5.53% VSS in top-70, from 9.44% and 7.08%
+  with the M8 straps every 5.4 um per supply); a lumped terminal leaves out how the current divides over the
+  partition's M5 straps. The worst spine cell drops 2.12% (top-69).
 - The stages that read the top's SPEF into the database (ECO, final reports, tap report) leave most of the spine's
   drivers unannotated; flat timing and `signoff run` are not affected.
 - The partition's 54% utilization and the die-area goals: three macro arrangements at 54% overflow global route.
