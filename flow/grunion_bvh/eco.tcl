@@ -30,9 +30,10 @@ foreach net [$block getNets] {
 # EXTRACTED TIMING
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_eco_before.spef
-read_spef -corner SS $build/6_eco_before.spef
-read_spef -corner FF $build/6_eco_before.spef
+write_top_spef $build/6_eco_before.spef
+read_top_spef $build/6_eco_before.spef -corner SS
+read_top_spef $build/6_eco_before.spef -corner FF
+unannotated_drivers
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -70,6 +71,30 @@ foreach inst $changed {
     }
   }
 }
+
+# ROUTER MARKERS
+# The signal nets at the markers that the router's last pass left lose their wires as well, so that they are
+# routed again among neighbours that keep theirs.
+set marked 0
+set input [open $build/6_route_drc.rpt]
+while {[gets $input line] >= 0} {
+  if {![regexp {srcs:(.*)} $line -> sources]} continue
+  foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {"\\" ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "router marker names net $name, which the database does not hold"
+    }
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    dict set touched [$net getName] $net
+    incr marked
+  }
+}
+close $input
+puts "ECO $marked nets at the router's markers"
+
 # Nets that the repair created have no wires yet.
 dict for {name net} $touched {
   set wire [$net getWire]

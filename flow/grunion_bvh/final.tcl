@@ -7,9 +7,10 @@ set build $::env(BUILD)
 # ASAP7 has one set of extraction rules, so both corners read the same parasitics, each with its own corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef -corner SS $build/6_final.spef
-read_spef -corner FF $build/6_final.spef
+write_top_spef $build/6_final.spef
+read_top_spef $build/6_final.spef -corner SS
+read_top_spef $build/6_final.spef -corner FF
+unannotated_drivers
 
 # REPORTS
 report_stage $build/6_final.rpt

@@ -44,3 +44,36 @@ proc load_stage {db_file platform abstract_dir corner} {
   set_top_rc $platform
   top_dont_use
 }
+
+# SPEF OF THE TOP
+# OpenROAD writes the top's SPEF with the divider '/' and leaves the slashes of its flat names unescaped. A reader
+# then looks for u_rsp_port0/_0739_ inside an instance u_rsp_port0: OpenROAD's own reader left 35,366 drivers of
+# run top-70 without parasitics. The file therefore declares '|', which no name holds, and is read with it.
+proc write_top_spef {file} {
+  write_spef $file
+  exec sed -i {1,40s/^\*DIVIDER \/$/*DIVIDER |/} $file
+}
+
+proc read_top_spef {file args} {
+  if {![regexp {\n\*DIVIDER \|\n} [exec head -n 40 $file]]} {
+    error "$file does not declare the divider '|'"
+  }
+  sta::set_path_divider |
+  set failed [catch {read_spef {*}$args $file} message]
+  sta::set_path_divider /
+  if {$failed} {
+    error $message
+  }
+}
+
+# Drivers that the SPEF left without parasitics
+proc unannotated_drivers {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+    error "unreadable annotation report: $text"
+  }
+  puts "PARASITICS $count drivers without parasitics"
+  return $count
+}

@@ -10,8 +10,12 @@ set_propagated_clock [all_clocks]
 set_top_rc $platform
 
 # Extracted wires where they exist, else placement estimates with the clock on M5.
+# The report stops where any driver is left without parasitics, since its arrivals would then be too early.
 if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
+  read_top_spef $::env(SPEF)
+  if {[unannotated_drivers] > 0} {
+    error "the tap report needs parasitics on every net"
+  }
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
