@@ -767,6 +767,12 @@ register together the same cuts use less than half of their tracks, and global r
 (run top-23). The foot stays 23.76 um tall. The count by cut and layer is in
 the run record of the response funnel.
 
+The gates that drive the node pins (an inverter behind each register's inverted output) keep two free sites on
+each side. Without them the west port's inverters packed against the spine's edge at the top of the foot strip,
+where the node wires leave the spine under the partition, and 22 of the router's last 31 markers stayed there (run
+top-70). Placed freely instead, the inverters went to their pins, and the far node bits lost about 50 ps at global
+route, since each register then drove its whole wire through small repeaters (first trial of run top-71).
+
 Traversal pins
 ~~~~~~~~~~~~~~
 
@@ -828,6 +834,16 @@ M7 drives one tap at each partition's clock pin. The pin sits at the middle of t
 are mirror images about the hub. The spine's own registers are clocked from the same root and balanced to the tap
 arrival plus the partition's internal insertion, so that a spine station and a partition register see the same
 arrival. ``pclk`` has its own small tree at the head.
+
+The registers that capture from ``tuP_rsp_ready`` (the response registers with their valid, stall and taken
+flags, about 1,630) have a tap of their own, balanced 60 ps later than the rest of the spine. The same registers
+drive the node outputs, so their ready paths and their output paths share the two port budgets. In run top-70 the
+ready paths missed by 86 ps while the far node bits met, and up to 190 ps of those output paths lay in a
+single-strength register and its inverter driving the wire towards the pin, which timing repair can buffer. The
+later clock moves time from the outputs to the ready paths. Read against sign-off's reference register, top-70's
+global route had the ready paths at -71.8 ps and the node outputs at +17.2 ps, and a tap 60 ps later moves about
+46 ps between them, because the mean arrival moves with it. Hold into these registers from the rest of the spine
+loses the same amount at SS and less at FF, and is repaired like any other hold path.
 
 .. list-table::
    :header-rows: 1

@@ -98,3 +98,7 @@ top-70,2026-12-24,2a17655,grunion_bvh,global route,-59.9,-58546.9,10.0,0,,7667.9
 top-70,2026-12-24,2a17655,grunion_bvh,detailed route,,,,,31,,,global route of top-70 on 12 threads with a bound of 16 passes in 1 h 52 min (peak 29.2 GB): 31776 / 12073 / 11359 / 2231 / 985 / 541 / 399 / 230 / 198 / 181 / 65 / 52 / 43 / 32 / 31 / 31; 22 at the spine's west edge x 94-95 y 18-19.4; 6 beside the stack column at x 121.176; 3 at x 128-129.4 y 93-95 (top-69: 126 in that spot)
 top-70,2026-12-24,2a17655,grunion_bvh,final,-86.3,-104200.0,0.4,0,29,7667.9,54911,fill GDS extraction taps and a full signoff run (-j 12; 38 min) on the router's database; SIGNOFF OPEN 22 passed (every miss on the pending list); routing 29 violations 9 shorts (top-69 138 and 53); DRC 2 markers of M4.S.2 (9 in 4 rules); LVS 8 shorts (21); setup -86.3 ps on 2062 endpoints (ready inputs); output setup -3.1 ps on 1 (-9.4 on 3); IR 5.14%/5.53% at the partition terminals (9.44/7.08); slew 172 pins 540.0 ps; mutants pass; taps SS spread 9.2 insertion 459.1 skew 78.9 ps and FF 7.5/290.3/55.2
 flat-07,2026-12-24,2a17655,grunion_bvh,flat timing (routed),-92.8,-114881.3,,,,,,routed and extracted top-70 with bank-27; the own flat check fails on SS func setup only (WNS -92.8 TNS -114881.3)
+top-70r,2026-12-24,0ab3d87,grunion_bvh,global route (read again),-71.8,-84145.3,,0,,,,probe: top-70's global-route database routed again in one session with the SDC read after placement parasitics so that the port reference register is sign-off's (top-70 flow had one about 50 ps earlier); ready inputs -71.8 ps and node outputs +17.2 ps; not a flow run
+top-71a,2026-12-24,0ab3d87,grunion_bvh,clock tree,-277.8,-102361.1,9.8,,,8034.4,58280,trial: response output drivers out of the foot fence and response registers 60 ps later; the south reset copy (unfenced) went to the die's east edge and its paths to tu*_rsp_valid and tu*_req_ready missed by 278 ps; stopped
+top-71b,2026-12-24,0ab3d87,grunion_bvh,global route,-89.7,-51545.3,10.0,0,,,,trial: as top-71a with each edge's reset copy fenced with its edge; no overflow; ready inputs -45.7 ps and node outputs -80.6 ps: free output inverters went to their pins and the registers drove the whole wire through small repeaters (about 50 ps lost against top-70r); park table -89.7 ps; not routed
+top-71,2026-12-24,0ab3d87,grunion_bvh,global route,-47.3,-10278.7,10.0,0,,7666.7,54879,from placement on 12 threads: SDC read after placement parasitics (reference as sign-off's); output drivers fenced with 2 sites of padding; reset copies fenced by edge; response registers (1630) on their own tap 60 ps later; gated clock nets renamed; no overflow; ready inputs -20.3 ps node outputs -22.0 ps; worst lookup clock-gate enable -47.3 park table -45.0 refill -43.0; corridor nets on M7 460 of 480

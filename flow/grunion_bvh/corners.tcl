@@ -16,17 +16,36 @@ proc read_both_corners {platform abstract_dir} {
   }
 }
 
-# The SDC counts port budgets from the mean register arrival, which exists only once the tree is built.
+# The SDC counts port budgets from the register nearest the mean clock arrival, which exists only once the tree
+# is built. It is read after the clock wires have parasitics, as sign-off reads it after extraction. Read before
+# them, the choice fell on a register about 50 ps earlier at SS than sign-off's (run top-70), so repair saw the
+# ports' inputs that much looser and their outputs that much tighter than sign-off did.
 proc read_top_constraints {platform} {
-  set ::clock_tree_built 1
-  read_sdc $::env(TOP_SDC)
-  set_propagated_clock [all_clocks]
   set_top_rc $platform
-  top_dont_use
 
   # The platform's script sets clock wires to 51 ohm/um. The leaf trees route on M4 and M5 and the H-tree higher,
   # so placement estimates take M5 for clock wires.
   set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  top_dont_use
+}
+
+# Worst setup slack into the response registers from the ready inputs, and from them to the node outputs. A search
+# frees the paths of the one before, so each slack is read at once.
+proc report_response_ports {} {
+  set slacks {}
+  foreach {side ports} {-from {tu0_rsp_ready tu1_rsp_ready} -to {tu*_rsp_node* tu*_rsp_tag* tu*_rsp_valid}} {
+    set path [lindex [find_timing_paths $side [get_ports $ports] -path_delay max] 0]
+    if {$path eq ""} {
+      error "no timed path $side $ports"
+    }
+    lappend slacks [get_property $path slack]
+  }
+  puts [format "RESPONSE PORTS ready inputs %.1f ps, node outputs %.1f ps" {*}$slacks]
 }
 
 proc open_route_stage {db_file platform abstract_dir} {

@@ -121,11 +121,53 @@ foreach name {u_bank0 u_bank1 u_bank2 u_bank3} row {north north south south} sid
 # and the select above it are apart because one leaf tree over both left 75 ps between them. The tree builder then
 # builds a leaf tree below each tap. Clock gates take a tap of their own in each group, because the tree builder
 # does not balance gated branches against free ones, and each tap is balanced on its own below.
+#
+# The registers captured from the traversal ready inputs form a sixth group, found by tracing the ready nets
+# forward through logic to the first registers. They also drive the node outputs, and in the sign-off of run
+# top-70 their ready paths missed by 86 ps while the node outputs were met, with up to 190 ps of the far node bits'
+# output paths in a single-strength register and its inverter driving the wire to the pin. Their tap is therefore
+# balanced RESPONSE_SKEW later than the other groups, and timing repair rebuffers the outputs. On top-70's global
+# route, read against sign-off's reference register, the ready paths stood at -71.8 ps and the node outputs at
+# +17.2 ps, and a tap 60 ps later moves about 46 ps between them, since the mean arrival moves along.
+proc ready_registers {block ports} {
+  set found [dict create]
+  set seen [dict create]
+  set nets [lmap port $ports {[$block findBTerm $port] getNet}]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+      if {[$master isSequential]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+set response_skew [expr {[info exists ::env(RESPONSE_SKEW)] ? $::env(RESPONSE_SKEW) : 60.0}]
+set response_registers [ready_registers $block {tu0_rsp_ready tu1_rsp_ready}]
+if {![dict size $response_registers]} {
+  error "no register is captured from the ready inputs"
+}
+
 set south_bottom [microns [[[$block findInst u_bank2] getBBox] yMin]]
 set groups [dict create]
 foreach iterm $spine_sinks {
   set y [microns [lindex [[$iterm getInst] getLocation] 1]]
-  if {$y < $south_bottom} {
+  if {[dict exists $response_registers [[$iterm getInst] getName]]} {
+    set group response
+  } elseif {$y < $south_bottom} {
     set group foot
   } elseif {$y < $south_y} {
     set group select
@@ -152,25 +194,47 @@ dict for {group iterms} $groups {
   }
   set centre_x [microns [expr {$sum_x / [llength $iterms]}]]
   set centre_y [microns [expr {$sum_y / [llength $iterms]}]]
-  set tap [place_clock_buffer clk_tap_$group $tap_master $centre_x $centre_y]
+  # A small group's centre can fall inside a partition (run top-71: the two reset stages of hub_north, one of them
+  # at the die's east edge), so the tap goes to the sink nearest the centre.
+  set nearest ""
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs([microns $x] - $centre_x) + abs([microns $y] - $centre_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set tap_x [microns $x]
+      set tap_y [microns $y]
+    }
+  }
+  set tap [place_clock_buffer clk_tap_$group $tap_master $tap_x $tap_y]
   set net [clock_net clk_tap_$group]
-  set arm [expr {[regexp {^(foot|select|hub_south)} $group] ? "south" : "north"}]
+  set arm [expr {[regexp {^(foot|select|response|hub_south)} $group] ? "south" : "north"}]
   hook_buffer $tap [dict get $spine_nets $arm] $net
   foreach iterm $iterms {
     $iterm connect $net
   }
   dict set spine_taps $group $tap
-  puts [format "SPINE TAP %s: %d sinks, tap at %.1f %.1f from the %s branch" $group [llength $iterms] $centre_x \
-    $centre_y $arm]
+  puts [format "SPINE TAP %s: %d sinks, tap at %.1f %.1f from the %s branch" $group [llength $iterms] $tap_x \
+    $tap_y $arm]
 }
 detailed_placement
 
 # LEAF TREES
 # Gated nets get a tree only if they are listed, and pclk gets its own small tree at the head.
+# A gated net's name carries its module's path, and the tree builder names its buffers and nets after it. Names
+# with a slash or brackets came out of the extraction unreadable, which left 926 drivers of the gated trees
+# without parasitics in the sign-off timing of run top-70, so the gated nets get plain names first.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    set net [[$inst findITerm GCLK] getNet]
+    set plain [regsub -all {[^A-Za-z0-9_]+} [$net getName] _]
+    if {$plain ne [$net getName]} {
+      if {[$block findNet $plain] ne "NULL" || ![$net rename $plain]} {
+        error "gated clock net [$net getName] cannot be renamed $plain"
+      }
+    }
+    lappend gated_nets $plain
   }
 }
 set leaf_nets [concat [lmap group [dict keys $spine_taps] {string cat clk_tap_$group}] $gated_nets pclk]
@@ -195,8 +259,9 @@ set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 dict for {group tap} $spine_taps {
   set sinks [clock_sinks [[$tap findITerm Y] getNet]]
   set mean [lindex [arrival_stats $sinks] 1]
+  set group_target [expr {$group eq "response" ? $target + $response_skew : $target}]
   set step 15.0
-  for {set index 0} {$target - $mean > $step / 2 && $index < 40} {incr index} {
+  for {set index 0} {$group_target - $mean > $step / 2 && $index < 40} {incr index} {
     delay_pin [$tap findITerm A] "clk_delay_${group}_$index" $delay_master
     estimate_parasitics -placement
     set later [lindex [arrival_stats $sinks] 1]
@@ -204,7 +269,7 @@ dict for {group tap} $spine_taps {
     set mean $later
   }
   puts [format "BALANCE %s: %d registers at %.1f ps after %d buffers, target %.1f ps" $group [llength $sinks] \
-    $mean $index $target]
+    $mean $index $group_target]
 }
 
 # CLOCK GATES
@@ -250,7 +315,7 @@ write_db $::env(BUILD)/5_1_tree.odb
 
 # CONSTRAINTS AGAIN
 read_top_constraints $platform
-estimate_parasitics -placement
+report_response_ports
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
@@ -266,5 +331,6 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+report_response_ports
 report_stage $::env(BUILD)/5_cts.rpt
 write_db $::env(BUILD)/5_cts.odb

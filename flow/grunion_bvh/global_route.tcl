@@ -47,6 +47,7 @@ set congestion $build/6_grt_congestion.rpt
 file delete $congestion
 global_route -verbose -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion
 estimate_parasitics -global_routing
+report_response_ports
 report_stage $build/6_grt_before_repair.rpt
 source $::env(PROJECT_ROOT)/flow/grunion_bvh/route_use.tcl
 file mkdir $build/reports
@@ -92,6 +93,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/6_grt_congestion_timing.rpt
 estimate_parasitics -global_routing
 check_placement -verbose
+report_response_ports
 report_stage $build/6_grt.rpt
 corridor_spans_signal
 write_db $build/6_grt.odb

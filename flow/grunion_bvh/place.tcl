@@ -66,14 +66,33 @@ set regions [dict create \
 # together. In the synthesized netlist only the first gate of each bit, which pairs the two south banks, is free of
 # rsp_ready. Moving the rest of a bit to its pin carries three wires a bit (two north banks and the south pair)
 # into the foot instead of the register's one. The request queues and the core reset synchronizer join them,
-# since their pins and the traversal handshakes are at the axis.
+# since their pins and the traversal handshakes are at the axis. Each edge's copy of the core reset, which gates
+# that edge's handshake outputs, joins its edge; left free, the south copy went to the die's east edge in the
+# channel and its paths to the traversal handshake outputs missed by 278 ps after the tree (run top-71).
 set members [dict create \
-  foot   {u_port_in*/* u_rsp_port*/* u_core_reset/*} \
+  foot   {u_port_in*/* u_rsp_port*/* u_core_reset/* u_south_reset/*} \
   hub    {u_lookup/* u_treelet_table/* u_park_table/* u_issue/* u_replay_queue*/* u_core_ctrl/*} \
-  head   {u_refill_ctrl/* u_fill_steer/* u_apb_regs/* u_cdc_handshake/* u_apb_reset/*}]
+  head   {u_refill_ctrl/* u_fill_steer/* u_apb_regs/* u_cdc_handshake/* u_apb_reset/* u_north_reset/*}]
+
+# The foot cells that drive output pins get OUTPUT_PADDING sites on each side. The node outputs' inverters of the
+# west port packed against the spine's edge at the top of the foot strip (x 94 to 97 um, y 16 to 20 um), where the
+# node wires leave the spine under the partition, and 22 of the router's last 31 markers stayed there (run top-70).
+# Taken out of the fence instead, they went to their pins, and the far node bits' output paths lost about 50 ps
+# at global route (first trial of run top-71), since the register then drove the whole wire through small
+# repeaters.
+set output_padding [expr {[info exists ::env(OUTPUT_PADDING)] ? $::env(OUTPUT_PADDING) : 2}]
+proc drives_port {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
+}
 
 set block_insts [$block getInsts]
 set fenced [dict create]
+set padded_outputs 0
 dict for {name boxes} $regions {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
@@ -90,6 +109,10 @@ dict for {name boxes} $regions {
     if {[dict exists $fenced $inst_name]} continue
     foreach pattern [dict get $members $name] {
       if {[string match $pattern $inst_name]} {
+        if {$name eq "foot" && $output_padding > 0 && [drives_port $inst]} {
+          dpl::set_padding_inst $inst $output_padding $output_padding
+          incr padded_outputs
+        }
         $group addInst $inst
         dict set fenced $inst_name 1
         incr count
@@ -109,6 +132,7 @@ dict for {name boxes} $regions {
   puts [format "REGION %s %d cells, %.1f um2 in %.1f um2, %s" $name $count [expr {$area / $dbu / $dbu}] \
     $box_area $boxes]
 }
+puts "PADDING $output_padding sites on $padded_outputs foot cells that drive output pins"
 
 # FOOT PADDING
 # The response select packs at the placement density between the south partitions' response pins, and after two
