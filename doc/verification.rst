@@ -332,6 +332,11 @@ b2ac92a's layout) catches 26 of 30 again with the same four survivors; in that r
 inverted at a macro pin) was set aside by rule, and mutant 18 was proved equivalent rather than set aside. Its
 control draw catches 20 of 20.
 
+Whether mutant 18 is set aside depends on the proof finishing within the command's minute. A clean clone of commit
+4bdab85 ran ``make ci`` (four cores) beside a detailed route on twelve threads, and its draw of the top caught 25 of
+30 with mutant 18 among the survivors, so that CI step failed; on an idle machine the same draw had caught 26 of 30
+(clean clone of db8b010). This is a weakness of the check's margin, not of the bench.
+
 Each survivor changes a value that no output reads in any state that the design can reach, so no test at the pins
 can catch it. The reasons follow, with the exact change of each mutant.
 
