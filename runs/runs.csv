@@ -102,3 +102,6 @@ top-70r,2026-12-24,0ab3d87,grunion_bvh,global route (read again),-71.8,-84145.3,
 top-71a,2026-12-24,0ab3d87,grunion_bvh,clock tree,-277.8,-102361.1,9.8,,,8034.4,58280,trial: response output drivers out of the foot fence and response registers 60 ps later; the south reset copy (unfenced) went to the die's east edge and its paths to tu*_rsp_valid and tu*_req_ready missed by 278 ps; stopped
 top-71b,2026-12-24,0ab3d87,grunion_bvh,global route,-89.7,-51545.3,10.0,0,,,,trial: as top-71a with each edge's reset copy fenced with its edge; no overflow; ready inputs -45.7 ps and node outputs -80.6 ps: free output inverters went to their pins and the registers drove the whole wire through small repeaters (about 50 ps lost against top-70r); park table -89.7 ps; not routed
 top-71,2026-12-24,0ab3d87,grunion_bvh,global route,-47.3,-10278.7,10.0,0,,7666.7,54879,from placement on 12 threads: SDC read after placement parasitics (reference as sign-off's); output drivers fenced with 2 sites of padding; reset copies fenced by edge; response registers (1630) on their own tap 60 ps later; gated clock nets renamed; no overflow; ready inputs -20.3 ps node outputs -22.0 ps; worst lookup clock-gate enable -47.3 park table -45.0 refill -43.0; corridor nets on M7 460 of 480
+top-71,2026-12-24,4bdab85,grunion_bvh,detailed route,,,,,18,,,global route of top-71 on 12 threads with a bound of 16 passes in 2 h 17 min (peak 29.2 GB; a CI run beside it for the first half hour): 31575 / 11572 / 11254 / 2025 / 830 / 408 / 307 / 252 / 216 / 198 / 70 / 42 / 26 / 18 / 18 / 18; 16 beside the M9 strap stack columns at x 121.176 and 131.976 in the response select (y 64-96) and 2 at the spine's west edge in the foot (top-70: 22 there)
+top-71,2026-12-24,4bdab85,grunion_bvh,final,-51.8,-10270.0,0.7,0,15,7666.7,54879,made with RESPONSE_SKEW=60 (the default then); fill GDS extraction and a full signoff run --record (-j 12; 31 min); SIGNOFF FAIL 20 passed, failed clocks (port skew 55.7 ps against 47.2 ps on 1168 port registers); setup -51.8 ps on 1095 endpoints (lookup clock-gate enable; top-70 -86.3 on 2062); ready inputs -25.0; output setup -47.5 ps on 610 (-3.1 on 1); hold FF +0.7 ps; routing 15 violations 13 shorts (29 and 9); DRC 2 markers of M6.S.1; LVS 8 shorts; IR 5.14%/5.53%; slew 171 pins 560.3 ps; mutants pass; tap report SS spread 8.7 insertion 510.5 skew 121.3 ps (fails the 100 ps limit) and FF 7.0/322.2/78.1
+flat-08,2026-12-24,4bdab85,grunion_bvh,flat timing (routed),-52.2,-18281.5,0.7,,,,,routed and extracted top-71 with bank-27; SS func setup -52.2 hold +6.8; FF func +109.3 hold +0.7; shift met; spine to partition setup +250.4 hold +92.3/+33.5 ps at SS/FF; partition to spine +222.2 and hold +60.7/+17.1; tap spread 8.7 ps; boundary skew 107.8 ps at SS; the own check fails on SS setup only

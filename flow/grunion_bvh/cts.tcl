@@ -128,7 +128,10 @@ foreach name {u_bank0 u_bank1 u_bank2 u_bank3} row {north north south south} sid
 # output paths in a single-strength register and its inverter driving the wire to the pin. Their tap is therefore
 # balanced RESPONSE_SKEW later than the other groups, and timing repair rebuffers the outputs. On top-70's global
 # route, read against sign-off's reference register, the ready paths stood at -71.8 ps and the node outputs at
-# +17.2 ps, and a tap 60 ps later moves about 46 ps between them, since the mean arrival moves along.
+# +17.2 ps, and a tap 60 ps later moves about 46 ps between them, since the mean arrival moves along. At 60 ps
+# (run top-71) sign-off found 1,168 of the 2,137 port registers more than 5% of the period from the mean arrival
+# (up to 55.7 ps against 47.2 ps), and the latest spine register came 121.3 ps after the earliest partition
+# register at SS, over the skew limit of 100 ps, so the default is 30 ps.
 proc ready_registers {block ports} {
   set found [dict create]
   set seen [dict create]
@@ -155,7 +158,7 @@ proc ready_registers {block ports} {
   }
   return $found
 }
-set response_skew [expr {[info exists ::env(RESPONSE_SKEW)] ? $::env(RESPONSE_SKEW) : 60.0}]
+set response_skew [expr {[info exists ::env(RESPONSE_SKEW)] ? $::env(RESPONSE_SKEW) : 30.0}]
 set response_registers [ready_registers $block {tu0_rsp_ready tu1_rsp_ready}]
 if {![dict size $response_registers]} {
   error "no register is captured from the ready inputs"

@@ -66,14 +66,29 @@ proc read_top_spef {file args} {
   }
 }
 
-# Drivers that the SPEF left without parasitics
+# Drivers that the SPEF left without parasitics, where their net has a load. Outputs without a net, such as the
+# tree's dummy loads and unread partition outputs, have nothing to annotate.
 proc unannotated_drivers {} {
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+  if {![regexp {Found (\d+) unannotated drivers} $text -> all]} {
     error "unreadable annotation report: $text"
   }
-  puts "PARASITICS $count drivers without parasitics"
-  return $count
+  set loaded 0
+  foreach line [lrange [split $text \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      error "unreadable annotation report line: $line"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
+      incr loaded
+      puts "PARASITICS none on $name"
+    }
+  }
+  puts "PARASITICS $loaded loaded drivers without parasitics ($all without a net or a load counted)"
+  return $loaded
 }
