@@ -836,14 +836,15 @@ arrival plus the partition's internal insertion, so that a spine station and a p
 arrival. ``pclk`` has its own small tree at the head.
 
 The registers that capture from ``tuP_rsp_ready`` (the response registers with their valid, stall and taken
-flags, about 1,630) have a tap of their own, balanced 60 ps later than the rest of the spine. The same registers
-drive the node outputs, so their ready paths and their output paths share the two port budgets. In run top-70 the
-ready paths missed by 86 ps while the far node bits met, and up to 190 ps of those output paths lay in a
-single-strength register and its inverter driving the wire towards the pin, which timing repair can buffer. The
-later clock moves time from the outputs to the ready paths. Read against sign-off's reference register, top-70's
-global route had the ready paths at -71.8 ps and the node outputs at +17.2 ps, and a tap 60 ps later moves about
-46 ps between them, because the mean arrival moves with it. Hold into these registers from the rest of the spine
-loses the same amount at SS and less at FF, and is repaired like any other hold path.
+flags, about 1,630) have a tap of their own, balanced 30 ps later than the rest of the spine. The same registers
+drive the node outputs, so their ready paths and their output paths share the two port budgets, and the later
+clock moves time from the outputs to the ready paths. In run top-70 the ready paths missed by 86 ps while the far
+node bits met. Run top-71 clocked them 60 ps later: sign-off then read the ready paths at -25.0 ps and the node
+outputs at -47.5 ps, but the registers stood up to 55.7 ps after the mean arrival, where sign-off allows 5% of the
+period (47.2 ps), and the latest spine register came 121.3 ps after the earliest partition register at SS, over
+the 100 ps skew limit. Both limits bound the offset, so it is 30 ps, which by top-71's figures balances the two
+paths at about -36 ps each (an estimate, not yet run). Hold into these registers from the rest of the spine loses
+the same amount at SS and less at FF, and is repaired like any other hold path.
 
 .. list-table::
    :header-rows: 1

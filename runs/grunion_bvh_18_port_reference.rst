@@ -53,3 +53,63 @@ In top-71a and top-71b the output drivers were left out of the foot's fence. The
 register then drove its whole wire through small repeaters, and the outputs lost about 50 ps. In top-71a the
 south reset copy, free as before, went to the die's east edge in the channel and its paths to the handshake
 outputs missed by 278 ps after the tree; top-71a was stopped there.
+
+Detailed route
+--------------
+
+Top-71 (made with ``RESPONSE_SKEW=60``, the default at the time) on 12 threads with a bound of 16 passes, 2 h 17
+min, peak 29.2 GB; a CI run shared the machine for the first half hour.
+
+====  ==========  ==========
+pass  top-70      top-71
+====  ==========  ==========
+0     31,776      31,575
+1     12,073      11,572
+2     11,359      11,254
+3     2,231       2,025
+4     985         830
+5     541         408
+6     399         307
+7     230         252
+8     198         216
+9     181         198
+10    65          70
+11    52          42
+12    43          26
+13    32          18
+14    31          18
+15    31          18
+====  ==========  ==========
+
+Two of the 18 are left at the spine's west edge in the foot, where top-70 had 22. The other 16 lie beside the stack
+columns of the M9 straps 5.4 um either side of the axis (x 121.176 and 131.976 um, y 64 to 96 um), in the response
+select, and 8 of them short a signal wire to a supply.
+
+Sign-off
+--------
+
+``signoff run signoff/grunion_bvh.toml -D top_dir=build/top71 -j 12 --record`` (31 min): SIGNOFF FAIL with 20
+groups passed. Figures of ``scripts/port_slack.py`` for the port rows.
+
+=========================  ===================  ===================
+item                       top-70               top-71
+=========================  ===================  ===================
+setup at SS                -86.3 ps, 2,062      -51.8 ps, 1,095
+setup TNS at SS            -104.2 ns            -10.3 ns
+ready inputs at SS         -86.3 ps             -25.0 ps
+node outputs at SS         -3.1 ps, 1           -47.5 ps, 610
+fill inputs at SS          -47.4 ps             -29.9 ps
+hold at FF                 +4.0 ps              +0.7 ps
+port skew                  passed               55.7 ps (limit 47.2)
+routing, shorts            29, 9                15, 13
+DRC markers                2 (M4.S.2)           2 (M6.S.1)
+LVS shorts                 8                    8
+slew over 320 ps           172 pins             171 pins
+=========================  ===================  ===================
+
+The worst setup path is now in the hub: the lookup's clock gate enable, about 790 ps of logic from the park table
+through the issue stage, checked at the gate's clock pin about 130 ps before its registers, with 69 ps of gate
+setup. The tap report of the extracted top gives a spread of 8.7 ps and insertion of 510.5 ps at SS, but a skew of
+121.3 ps, and fails; flat timing (flat-08) gives -52.2 ps at SS and a boundary skew of 107.8 ps. The 60 ps offset
+broke both skew limits, so the flow's default is now 30 ps, not yet run. What did not run: the ECO stage on the
+routed top, which was started on a copy after the sign-off as a trial.
