@@ -44,7 +44,9 @@ Hand-off views
 Note the following about these views:
 
 - ASAP7 has one set of extraction rules, so the flow extracts each level once and the SS, TT and FF files of a
-  level are the same extraction (equal sha256 in the manifest). The sign-off command extracts again with the via
+  level are the same extraction (equal sha256 in the manifest). The top's files declare the hierarchy divider
+  ``|``, because the top's net and instance names are flat and hold slashes (``u_rsp_port0/_0739_``). A reader
+  that takes ``/`` for the divider finds no such instance and drops the net's parasitics. The sign-off command extracts again with the via
   resistances that it sets for the kit, so its timing did not read these files. Flat timing (run flat-04) and the
   tap report did.
 - The SRAM ``fakeram_256x128`` is a black box. Its cells in both GDS files are empty, and its only timing view is

@@ -99,7 +99,7 @@ setup TNS at SS            -104.2 ns            -10.3 ns
 ready inputs at SS         -86.3 ps             -25.0 ps
 node outputs at SS         -3.1 ps, 1           -47.5 ps, 610
 fill inputs at SS          -47.4 ps             -29.9 ps
-hold at FF                 +4.0 ps              +0.7 ps
+hold at FF                 +0.4 ps              +0.7 ps
 port skew                  passed               55.7 ps (limit 47.2)
 routing, shorts            29, 9                15, 13
 DRC markers                2 (M4.S.2)           2 (M6.S.1)
