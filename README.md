@@ -6,18 +6,18 @@ in four bank partitions of five 256x128 SRAMs, and answers two traversal units w
 miss. The partition `bvh_bank` is hardened once and placed four times, in mirrored pairs around a central spine
 that holds the request and response crossbar, the residency tables, the refill controller and the APB registers.
 
-![Routed top level (run top-70)](runs/grunion_bvh_route_top70.png)
+![Routed top level (run top-71)](runs/grunion_bvh_route_top71.png)
 
 The design is **not signed off**. Every check of the partition passes on its routed database (run bank-24, rebuilt
 on a new machine as bank-27 with equal figures); its verdict is SIGNOFF OPEN because the die-area goal of the locked
 limits stands in `signoff/pending` with the partition's utilization. The top has been through GDS and a full
-`signoff run` three times. In run top-69 the hub stands clear of the band where the north partitions' response pins
-enter the spine, part of the north responses run on M7 over the south partitions, the edge pins stand clear of the
-supply stacks, and 16 router passes leave 136 violations (top-65: 1,202 after five; top-61: 123,260 after one).
-Its sign-off fails on setup at SS (-92.7 ps, the traversal ready inputs) and output setup (-9.4 ps on three
-pins), the router's remaining markers in one spot of the response select (138 routing violations, 9 DRC markers,
-21 LVS shorts), the slew of corridor spans that the global route took down the spine, and the IR drop at the
-partitions' lumped terminals. Every failed item stands in
+`signoff run` five times. In run top-71 the flow reads the port budgets against the same reference register as
+sign-off (it had read them about 50 ps earlier before), and the registers captured from the ready inputs are
+clocked 60 ps later than the rest of the spine. Its sign-off (SIGNOFF FAIL, 20 groups passed) fails on the port
+skew that this offset caused (55.7 ps against 47.2 ps), on setup at SS (-51.8 ps on 1,095 endpoints, led by a clock
+gate enable in the hub; top-70: -86.3 ps on 2,062) and output setup (-47.5 ps), the router's 18 remaining markers
+beside the supply stacks at the spine's axis (15 routing violations, 2 DRC markers, 8 LVS shorts), the slew of the
+corridor spans, and the IR drop at the partitions' lumped terminals. Every failed item stands in
 `signoff/pending` with its figure and cause. The RTL is frozen at commit ee12ca9.
 
 ## Targets and results
@@ -38,17 +38,17 @@ partitions' lumped terminals. Every failed item stands in
 | Partition hold buffers | under 10% of cell area | 7.1% (1,036 cells, 83.7 um2) | bank-22, own check | met |
 | Partition utilization | 54% | 46.4%; three arrangements at 54% overflow global route | bank-22; bank-23, bank-25, bank-26 | open, pending |
 | Top setup at SS, placed | WNS -47 ps or better at this stage | -1.4 ps | top-65, 35df217 | met at placement |
-| Top setup at SS, global route | 0 | -59.9 ps (top-69: -75.9 ps) | top-70, 2a17655 | open, estimate |
-| Top setup at SS, routed | 0 | -86.3 ps (2,062 endpoints, the traversal ready inputs); -57.5 ps register to register (top-65); output setup -3.1 ps on 1 far node bit of port 0 | `signoff run`, top-70, 2a17655; flat timing flat-05 | open, pending, estimate |
-| Top hold at SS and FF, routed | 0 | +6.8 ps at SS, +4.0 ps at FF | flat-06, on the routed top-69 | met, estimate |
-| Top slew | 320 ps at most | 172 pins over, 540.0 ps at the worst corridor landing buffer | `signoff run`, top-70 | open, pending, estimate |
-| Traversal ready inside the block | 613 ps outside | input setup -86.3 ps at SS (top-70); in top-65 293 ps inside, with the capturing register's clock 65.5 ps before the ports' mean arrival | `signoff run`, top-70 and top-65 | open, estimate |
-| Top global route | no overflow | 0; M3 at 54% and M5 at 64% in the hub's band (67% and 70% in top-63) | top-69 | met |
-| Top detailed route, DRC, LVS | clean | 31 router violations after 16 passes, 29 in sign-off's routing check (9 shorts); 2 DRC markers of M4.S.2 on 245 of the die's 1,222 windows; 8 LVS shorts; no untapped n-well | `signoff run`, top-70 | open, pending |
+| Top setup at SS, global route | 0 | -47.3 ps, TNS -10,279 ps, against sign-off's reference register (top-70: -71.8 ps when read the same way) | top-71, 4bdab85 | open, estimate |
+| Top setup at SS, routed | 0 | -51.8 ps (1,095 endpoints, 10.3 ns in all; the hub's clock gate enables and park table, the ready inputs at -25.0 ps); output setup -47.5 ps on 610 node bits; top-70: -86.3 ps and -3.1 ps | `signoff run`, top-71, 4bdab85 | open, pending, estimate |
+| Top hold at SS and FF, routed | 0 | +19.0 ps at SS, +0.7 ps at FF (sign-off); +6.8 ps and +0.7 ps flat (flat-08) | `signoff run`, top-71; flat-08 | met, estimate |
+| Top slew | 320 ps at most | 171 pins over, 560.3 ps at the worst corridor landing buffer | `signoff run`, top-71 | open, pending, estimate |
+| Traversal ready inside the block | 613 ps outside | input setup -25.0 ps at SS with the response registers clocked 60 ps later (top-71; top-70: -86.3 ps); that offset breaks the port skew (55.7 ps against 47.2 ps) | `signoff run`, top-71 | open, pending, estimate |
+| Top global route | no overflow | 0; corridor nets on M7 over a south partition 460 of 480 | top-71 | met |
+| Top detailed route, DRC, LVS | clean | 18 router violations after 16 passes (top-70: 31), 15 in sign-off's routing check (13 shorts), 16 of them beside the supply stacks 5.4 um either side of the axis; 2 DRC markers of M6.S.1 on 245 of the die's 1,222 windows; 8 LVS shorts; no untapped n-well | `signoff run`, top-71 | open, pending |
 | Top die area | 103,245 um2 at most (goal) | 116,470 um2 | top-61 to top-69 | open, pending |
-| Tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | spread 11.2 ps and boundary skew 84.9 ps at SS (flat timing flat-06, top-69); the tap report of top-70 gives 9.2 ps, 459.1 ps and 78.9 ps at SS | flat-06 and the tap report of top-70 | met, estimate |
-| Flat timing across both levels | closed | SS func -92.8 ps (flat-07, top-70); hold +6.8 ps at SS and +4.0 ps at FF, every crossing met at both corners (flat-06, top-69) | flat-07 and flat-06 | open, estimate |
-| Top IR drop | 2.5% | 5.14% VDD, 5.53% VSS at a partition's lumped terminal (top-69: 9.44% and 7.08%, before the M8 straps over the partitions went to 5.4 um per supply); 2.12% VDD at the worst spine cell (top-69) | `signoff run`, top-70 | open, pending, estimate |
+| Tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | spread 8.7 ps, insertion 510.5 ps and skew 121.3 ps at SS (tap report); boundary skew 107.8 ps (flat-08); the skew comes from the response registers' 60 ps offset (top-70: 78.9 ps) | tap report of top-71, flat-08 | open (skew), estimate |
+| Flat timing across both levels | closed | SS func -52.2 ps, TNS -18,281.5 ps (flat-07 on top-70: -92.8 ps); hold +6.8 ps at SS and +0.7 ps at FF; every crossing met at both corners | flat-08 | open, estimate |
+| Top IR drop | 2.5% | 5.14% VDD, 5.53% VSS at a partition's lumped terminal (equal in top-70; top-69: 9.44% and 7.08%, before the M8 straps over the partitions went to 5.4 um per supply); 2.12% VDD at the worst spine cell (top-69) | `signoff run`, top-71 | open, pending, estimate |
 | SLVT share of cells | 35% at most | 21.2% partition, 21.5% top | bank-22, top-65 | met |
 | Cells in all | about 89,000 planned | 57,847 at RTL freeze | top-53 synthesis | below plan |
 
@@ -66,8 +66,11 @@ Closed:
 - The partition: floorplan, grid, scan chains, clock tree, routing, GDS and views. Every check of its `signoff run`
   passes (runs bank-24 and bank-27); the die-area goal is open with its utilization, below.
 - The top taken from synthesis through the H-tree, global and detailed routing, fill, extraction and the GDS, with
-  `signoff run` in both modes at every corner (runs top-61, top-65 and top-69). Equivalence, the RTL match, gate
-  simulation, crossings, clocks, constraints, hold, power, the grid and the mutants pass in top-69.
+  `signoff run` in both modes at every corner (runs top-61, top-65, top-69, top-70 and top-71). Equivalence, the
+  RTL match, gate simulation, crossings, constraints, hold, power, the grid and the mutants pass in top-71.
+- The flow's own timing reads the port budgets as sign-off does (the SDC after the parasitics), and its SPEF is
+  written and read with the divider `|`, so that no loaded driver of the top is left without parasitics (35,366
+  were in top-70's final report, ECO and tap report).
 - The routing plan of the spine (specification, section Routing plan), reviewed against the requirements (review
   rows R4-1 to R4-10), and the hub placed clear of the north partitions' response pins (run top-65): global route
   without overflow, and the band where those pins enter the spine is clean after the router's second pass.
@@ -83,23 +86,27 @@ Closed:
 
 Open, listed in `signoff/pending` or in the runs table:
 
-- The top's detailed route: 16 router passes leave 31 violations (run top-70; top-69: 136), 22 at the spine's west
-  edge among the corridor landings and 9 in the response select, so DRC (2 markers), routing (29) and 8 LVS shorts
-  fail. With the M9 straps 5.4 um either side of the axis the spot beside the axis fell from 126 markers to 3. The ECO stage's router session
-  now takes only the cleared nets (trial bank-28 on the partition) but has not run at the top; the flow does
-  without it for now.
-- Top setup at SS: -86.3 ps routed (top-70; top-69: -92.7 ps; top-61: -131.5 ps). The worst paths are the traversal
-  ready inputs, whose capturing registers' clock arrives 65.5 ps before the ports' mean arrival (top-65), and,
-  register to register, -57.5 ps into the core control's miss events and -51 ps into the park table and the
-  lookup's compare. Output setup misses by 3.1 ps on one far node bit (top-70). The ready inputs and the node outputs of the same
-  registers need about 669 ps inside together against 600 ps, so the fix is in the RTL (registered ready).
-- The corridor spans' landings: 172 pins over the 320 ps slew limit (top-70); each span runs about 210 um
+- The top's detailed route: 16 router passes leave 18 violations (run top-71; top-70: 31), 16 beside the stack
+  columns of the M9 straps 5.4 um either side of the axis in the response select and 2 at the spine's west edge in
+  the foot, so DRC (2 markers), routing (15) and 8 LVS shorts fail. The ECO stage, which now also reroutes the nets
+  at the router's markers, has not finished a run at the top (a trial on a copy of top-71 was started after its
+  sign-off); the flow does without it for now.
+- Top setup at SS: -51.8 ps routed (top-71; top-70: -86.3 ps). The worst paths are now in the hub: the lookup's
+  clock gate enables after about 790 ps of logic, checked at the gate's clock pin, the park table's fill compare from
+  the head's registers, and `fill_valid` into the refill controller (-29.9 ps). The traversal ready inputs are at
+  -25.0 ps and the node outputs at -47.5 ps, with the response registers clocked 60 ps later than the spine; the two
+  still need about 72 ps more together than their 600 ps.
+- Port skew and clock skew: the 60 ps offset of top-71 put the response registers up to 55.7 ps from the mean
+  arrival (limit 47.2 ps) and the flat skew at 121.3 ps at SS (limit 100 ps). The flow's default offset is now 30
+  ps, which no run has used yet.
+- The corridor spans' landings: 171 pins over the 320 ps slew limit (top-71); each span runs about 210 um
   unbuffered and its wire sets the slew.
-- The top's IR drop at the partitions' lumped terminals (5.14% VDD, 5.53% VSS in top-70, from 9.44% and 7.08%
-  with the M8 straps every 5.4 um per supply); a lumped terminal leaves out how the current divides over the
-  partition's M5 straps. The worst spine cell drops 2.12% (top-69).
-- The stages that read the top's SPEF into the database (ECO, final reports, tap report) leave most of the spine's
-  drivers unannotated; flat timing and `signoff run` are not affected.
+- The top's IR drop at the partitions' lumped terminals (5.14% VDD, 5.53% VSS in top-70 and top-71); a lumped
+  terminal leaves out how the current divides over the partition's M5 straps. The worst spine cell drops 2.12%
+  (top-69).
+- Hold at FF has 0.7 ps left at the top (top-71, sign-off and flat timing alike).
+- CI's mutant draw of the top meets its bar (26 of 30) only when the proof that sets mutant 18 aside finishes
+  within the command's minute; beside a router run it did not, and the CI step failed (note Verification).
 - The partition's 54% utilization and the die-area goals: three macro arrangements at 54% overflow global route.
 - The 14 asynchronously cleared synchronizer flops of the top are not scan flops, since no ASAP7 scan flop has an
   asynchronous reset.
