@@ -7,10 +7,11 @@ APB master. These notes give what a chip team needs to place and connect it. The
 specified in the note Interface, and the partition's port budgets in the note Partition budgets.
 
 The block is not signed off. Every check of the partition passes (runs bank-24 and bank-27); its verdict is open
-on the die-area goal alone. The top has been routed, extracted and written to GDS three times (runs top-61, top-65
-and top-69), and the sign-off of top-69 fails on setup at SS, on the detailed router's remaining markers in one spot
-of the response select and on the slew of corridor spans. Where a figure below names top-61 or top-65, it has not
-yet been measured again on top-69. Figures at the top rest on the partition's views and on the SRAM's typical-only view, so every top figure
+on the die-area goal alone. The top has been routed, extracted and written to GDS five times (runs top-61, top-65,
+top-69, top-70 and top-71), and the sign-off of top-71 fails on the port skew of the response registers, setup at
+SS, the detailed router's remaining markers beside the supply stacks at the spine's axis, the slew of corridor
+spans and the IR drop at the partitions' lumped terminals. Where a figure below names an earlier run, it has not
+yet been measured again on top-71. Figures at the top rest on the partition's views and on the SRAM's typical-only view, so every top figure
 below is an estimate.
 
 Hand-off views
@@ -47,14 +48,14 @@ Note the following about these views:
   level are the same extraction (equal sha256 in the manifest). The top's files declare the hierarchy divider
   ``|``, because the top's net and instance names are flat and hold slashes (``u_rsp_port0/_0739_``). A reader
   that takes ``/`` for the divider finds no such instance and drops the net's parasitics. The sign-off command extracts again with the via
-  resistances that it sets for the kit, so its timing did not read these files. Flat timing (run flat-04) and the
+  resistances that it sets for the kit, so its timing did not read these files. Flat timing (run flat-08) and the
   tap report did.
 - The SRAM ``fakeram_256x128`` is a black box. Its cells in both GDS files are empty, and its only timing view is
   typical. A chip team must merge a real macro layout and timing before tape-out.
 - The SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which finds the reference register of the
   port budgets on the loaded design. A session without that file needs the reference pin given directly. In the
-  sign-off of top-61 it is ``u_rsp_port1/rsp_node[634]$_DFFE_PP_/CLK`` for ``clk`` and
-  ``u_apb_regs/prdata[22]$_SDFFE_PN0P_/CLK`` for ``pclk`` at SS.
+  sign-off of top-71 it is ``u_treelet_table/g_slot[21].tag[13]$_DFF_P_/CLK`` for ``clk`` and
+  ``u_apb_regs/staged_pinned[1]$_SDFFE_PN0P_/CLK`` for ``pclk`` at SS.
 - No abstract or timing view of the whole block is written. A chip team that places the block needs a LEF and a
   Liberty view of ``grunion_bvh``, and no target makes them yet.
 
@@ -176,9 +177,8 @@ chip's grid must land on those straps over those rows. Measured so far:
      - bank-24
    * - Top
      - 2.5%
-     - 8.17% VDD and 5.44% VSS at ``u_bank3``, on a grid with the router's VDD to VSS shorts and each partition as
-       one terminal (estimate)
-     - top-61
+     - 5.14% VDD at ``u_bank2`` and 5.53% VSS at ``u_bank3``, each partition as one terminal (estimate)
+     - top-71
 
 Clock latency at the ports
 --------------------------
@@ -186,52 +186,36 @@ Clock latency at the ports
 The port budgets (613 ps outside for the traversal ports, 425 ps for fill and miss, 2.5 ns for APB) count from the
 mean clock arrival at the block's registers, after the ``clk`` or ``pclk`` pin. The clock at the traversal units'
 and the L1's own port flops must therefore arrive at the block's clock pin arrival plus this mean. The mean is the
-midpoint of the early and late arrival, and the figures are from the sign-off of top-61 on extraction:
+midpoint of the early and late arrival, and the figures are from the sign-off of top-71 on extraction:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Corner
-     - Mean arrival (ps)
-     - Traversal port registers (ps)
-     - Fill and miss port registers (ps)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
    * - ``clk``
-     - SS
-     - 385.8
-     - 374.0 to 410.2
-     - 378.9 to 387.6
-   * - ``clk``
-     - TT
-     - 294.1
-     - 285.1 to 317.0
-     - 286.3 to 295.2
-   * - ``clk``
-     - FF
-     - 241.8
-     - 234.5 to 263.6
-     - 233.6 to 242.1
+     - 421.7
+     - 321.3
+     - 263.7
    * - ``pclk``
-     - SS
-     - 84.6
-     - APB 82.0 to 86.6
-     -
-   * - ``pclk``
-     - FF
+     - 84.8
+     - 61.8
      - 49.2
-     - APB 47.2 to 50.7
-     -
 
-The tap report on the extracted top (``build/grunion_bvh/reports/6_taps.rpt``) gives the same tree on the late
-edge, with the 5% derate: the mean over the spine's 6,903 flops is 406.3 ps at SS and 253.9 ps at FF, and the
-taps at the partitions' clock pins are at 183.7 to 184.4 ps and 122.3 to 122.8 ps. The sign-off holds every port
-register within 5% of the period (47.2 ps) of the mean, and the largest offset is 24.4 ps at SS.
+Sign-off holds every port register within 5% of the period (47.2 ps) of the mean. In top-71 the response
+registers, clocked 60 ps later than the rest of the spine, stood up to 55.7 ps after it, and that item fails; the
+flow's offset for the next run is 30 ps (Specification, section Clock plan). The tap report on the extracted top
+(``build/grunion_bvh/reports/6_taps.rpt``) gives the same tree on the late edge, with the 5% derate: the mean over
+the spine's 6,903 flops is 452.5 ps at SS and 282.3 ps at FF, and the taps at the partitions' clock pins are at 184.1
+to 192.8 ps and 122.5 to 129.5 ps.
 
 A mismatch between the chip's arrival at a unit's flops and this mean moves the unit's edge against the budget
 picosecond for picosecond. A unit clock that arrives early by some time takes that time from setup at the block's
 outputs and from hold at the block's inputs, and a late one takes it from setup at the inputs and hold at the
-outputs. The
-slack at the block's ports in the sign-off of top-61 sets the tolerance that is left today:
+outputs. The slack at the block's ports in the sign-off of top-71 (``scripts/port_slack.py`` on its timing facts)
+sets the tolerance that is left today:
 
 .. list-table::
    :header-rows: 1
@@ -244,30 +228,30 @@ slack at the block's ports in the sign-off of top-61 sets the tolerance that is 
      - Early, SS / FF
      - Late, SS / FF
    * - Traversal
-     - -85.5 / 70.7
-     - 32.8 / 9.4
-     - -26.8 / 121.6
-     - 137.3 / 68.9
-     - none / 9.4
-     - none / 68.9
+     - -25.0 / 109.3
+     - 44.1 / 12.3
+     - -47.5 / 110.8
+     - 141.6 / 73.7
+     - none / 12.3
+     - none / 73.7
    * - Fill and miss
-     - -24.2 / 202.5
-     - 41.0 / 17.3
-     - 258.3 / 367.4
-     - 139.8 / 67.7
-     - 41.0 / 17.3
-     - none / 67.7
+     - -29.9 / 185.9
+     - 54.5 / 28.5
+     - 291.2 / 388.0
+     - 108.3 / 47.7
+     - 54.5 / 28.5
+     - none / 47.7
    * - APB
-     - 1,993.6 / 2,210.6
-     - 53.6 / 22.5
-     - 2,235.6 / 2,345.0
-     - 138.8 / 66.8
-     - 53.6 / 22.5
-     - 138.8 / 66.8
+     - 1,995.8 / 2,221.8
+     - 51.6 / 21.2
+     - 2,235.2 / 2,345.7
+     - 140.3 / 67.0
+     - 51.6 / 21.2
+     - 140.3 / 67.0
 
-Slack is in ps. The worst traversal input is ``tu1_rsp_ready`` into the response register, the worst traversal
-output is ``tu0_rsp_node``, and the worst fill input is ``fill_valid`` into the refill controller. At SS the traversal
-ports have no tolerance in either direction, and the L1 none for a late clock, until setup at SS closes.
+Slack is in ps. The worst traversal input is ``tu0_rsp_ready`` into the response register, the worst traversal
+output is ``tu0_rsp_node[408]``, and the worst fill input is ``fill_valid`` into the refill controller. At SS the
+traversal ports have no tolerance in either direction, and the L1 none for a late clock, until setup at SS closes.
 
 Resets
 ------
@@ -357,6 +341,20 @@ Sign-off
      - nothing in bank-24; in bank-27 only the die-area goal, which the locked limits gained after bank-24 and
        which stands in the pending list; antenna is not judged (the kit has no antenna rules)
    * - ``grunion_bvh``
+     - top-71
+     - SIGNOFF FAIL
+     - port skew (the response registers up to 55.7 ps from the mean arrival, limit 47.2 ps), setup at SS (-51.8 ps,
+       1,095 endpoints, led by the hub's clock gate enables), output setup at SS (-47.5 ps, 610 endpoints), slew
+       (171 pins, corridor spans), routing (15 violations, 13 shorts), DRC (2 markers of M6.S.1 on 245 of 1,222
+       windows), LVS (8 shorts), IR drop (5.53%); run with ``--record``, whose figures stand in
+       ``runs/signoff.csv``
+   * - ``grunion_bvh``
+     - top-70
+     - SIGNOFF OPEN
+     - every failure on the pending list: setup at SS (-86.3 ps at the traversal ready inputs, 2,062 endpoints),
+       output setup (-3.1 ps, 1 endpoint), slew (172 pins), routing (29 violations, 9 shorts), DRC (2 markers),
+       LVS (8 shorts), IR drop (5.53%)
+   * - ``grunion_bvh``
      - top-69
      - SIGNOFF FAIL
      - setup at SS (-92.7 ps at the traversal ready inputs, 1,929 endpoints), output setup at SS (-9.4 ps, 3
@@ -375,6 +373,13 @@ Sign-off
      - setup at SS (-131.5 ps in the lookup, 2,320 endpoints), output setup at SS (-26.8 ps, 34 endpoints),
        routing (96,491 violations), DRC (7,140 markers), LVS (2,339 shorts, 2,324 untapped n-wells), IR drop
        (8.17%), mutants (25 of 30), the record of figures
+
+In top-71 equivalence, the RTL match, bench, coverage, gate simulation, crossings, constraints, exceptions,
+corners, parasitics, power, placement, macros, the grid, mutants and hold pass (+19.0 ps at SS, +0.7 ps at FF).
+Flat timing across both levels (run flat-08) fails only setup at SS in ``func`` (-52.2 ps); hold is +6.8 ps at SS
+and +0.7 ps at FF, and every crossing of a partition boundary is met at both corners. The tap report's spread is
+8.7 and 7.0 ps at SS and FF and its insertion 510.5 and 322.2 ps, but its skew of 121.3 ps at SS is over the 100 ps
+limit, and flat timing gives 107.8 ps of boundary skew at SS; both come from the response registers' 60 ps offset.
 
 In top-69 equivalence, the RTL match, bench, coverage, gate simulation, crossings, clocks, constraints, exceptions,
 corners, parasitics, power, placement, macros, the grid, mutants (26 of 30, control 20 of 20) and hold pass, and
@@ -452,17 +457,17 @@ copy, so coupling between the top's M6 and M7 wires and the partition's wires be
 What is open
 ------------
 
-- The top's detailed route: 16 router passes leave 136 violations (top-69), 126 of them in one spot of the
-  response select beside the stack column of the M9 strap at x 127.656 um, and the DRC (9 markers), LVS (21
-  shorts) and routing checks fail on them.
-- Setup at SS: -92.7 ps at the traversal ready inputs (top-69), whose capturing registers' clock arrives 65.5 ps
-  before the ports' mean arrival (top-65), and -57.5 ps register to register in the hub (flat-05). The ready
-  inputs leave the traversal ports no clock tolerance at SS. Output setup misses by 9.4 ps on three far node bits
-  of port 1 (top-69).
-- The slew of the corridor spans that the global route took down the spine on M5 (174 pins over 320 ps).
-- The top IR drop at the partitions' lumped terminals (9.44%, top-69; 8.17% before the stacks into the partitions'
-  M5 straps went from fourteen cuts to five), with each partition's current spread over its supply straps not
-  modelled; the worst spine cell drops 2.12%.
+- The top's detailed route: 16 router passes leave 18 violations (top-71), 16 of them in the response select beside
+  the stack columns of the M9 straps 5.4 um either side of the axis, and the DRC (2 markers), LVS (8 shorts) and
+  routing checks fail on them.
+- Setup at SS: -51.8 ps (top-71), led by the hub's clock gate enables and the park table, with -25.0 ps at the
+  traversal ready inputs, -47.5 ps at the node outputs and -29.9 ps at ``fill_valid``. The traversal ports have
+  no clock tolerance at SS.
+- The response registers' clock offset: at 60 ps (top-71) it breaks the port skew and the 100 ps skew limit; the
+  flow now uses 30 ps, not yet run.
+- The slew of the corridor spans (171 pins over 320 ps).
+- The top IR drop at the partitions' lumped terminals (5.14% VDD and 5.53% VSS, top-71), with each partition's
+  current spread over its supply straps not modelled; the worst spine cell drops 2.12% (top-69).
 - The partition's 54% utilization (46.4% built) and the die area that follows from it.
 - The SRAM's layout and its slow and fast timing, the via resistance in the handed-off parasitics, and a LEF and
   Liberty view of the whole block.
