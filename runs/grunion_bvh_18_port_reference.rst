@@ -111,5 +111,15 @@ The worst setup path is now in the hub: the lookup's clock gate enable, about 79
 through the issue stage, checked at the gate's clock pin about 130 ps before its registers, with 69 ps of gate
 setup. The tap report of the extracted top gives a spread of 8.7 ps and insertion of 510.5 ps at SS, but a skew of
 121.3 ps, and fails; flat timing (flat-08) gives -52.2 ps at SS and a boundary skew of 107.8 ps. The 60 ps offset
-broke both skew limits, so the flow's default is now 30 ps, not yet run. What did not run: the ECO stage on the
-routed top, which was started on a copy after the sign-off as a trial.
+broke both skew limits, so the flow's default is now 30 ps, not yet run.
+
+ECO trial
+---------
+
+The ECO stage ran on a copy of top-71's routed database (top-71e). The extracted timing read every loaded driver
+with parasitics and repeated sign-off's setup (-51.8 ps) and hold (+0.7 ps). It cleared the 23 nets at the
+router's markers and one repaired cell's nets, and removed the guides of the 57,780 routed nets, so that the router
+would take only the cleared ones. The router's first pass still ended with 4,662,633 markers, and the session then
+stopped on its connectivity check, with pins not reached on thousands of the nets whose guides had been removed
+(15 min 46 s, peak 38.7 GB). The stage does not work at the top as written, and the last markers have to be kept
+out before routing: the 16 beside the supply stacks at the axis point at the stack columns in the response select.

@@ -89,8 +89,9 @@ Open, listed in `signoff/pending` or in the runs table:
 - The top's detailed route: 16 router passes leave 18 violations (run top-71; top-70: 31), 16 beside the stack
   columns of the M9 straps 5.4 um either side of the axis in the response select and 2 at the spine's west edge in
   the foot, so DRC (2 markers), routing (15) and 8 LVS shorts fail. The ECO stage, which now also reroutes the nets
-  at the router's markers, has not finished a run at the top (a trial on a copy of top-71 was started after its
-  sign-off); the flow does without it for now.
+  at the router's markers, does not work at the top: on a copy of top-71 (trial top-71e) the router's first pass
+  over the routed database ended with 4.66 million markers and the session stopped on its connectivity check, on
+  nets whose guides it had removed. The flow does without it; the markers have to be kept out at placement.
 - Top setup at SS: -51.8 ps routed (top-71; top-70: -86.3 ps). The worst paths are now in the hub: the lookup's
   clock gate enables after about 790 ps of logic, checked at the gate's clock pin, the park table's fill compare from
   the head's registers, and `fill_valid` into the refill controller (-29.9 ps). The traversal ready inputs are at
