@@ -11,8 +11,8 @@ TOP_ROUTE_ENV := PROJECT_ROOT=$(CURDIR) ABSTRACT_DIR=$(CURDIR)/$(TOP_VIEWS) BUIL
 # With TOP_ECO = 1 the fill stage takes the ECO's database instead of the router's. The ECO's router session on the
 # routed top of run top-65 routed every net again over the existing wires (2.9 million markers at 60% of its first
 # pass) and was stopped. The routed nets now lose their guides first; on the partition that left the router only
-# the cleared nets (trial bank-28), but each of its passes still takes as long as a full one, and the stage has not
-# run at the top since, so the flow does without it for now.
+# the cleared nets (trial bank-28), but at the top its first pass still ended with 4.66 million markers and the
+# session stopped on its connectivity check (trial top-71e), so the flow does without it.
 TOP_ECO ?= 0
 ECO_PASSES ?= 10
 TOP_FILL_INPUT = $(if $(filter 1,$(TOP_ECO)),6_eco.odb,6_route.odb)

@@ -151,7 +151,7 @@ project's sign-off. `build/` holds every result and may be a link to a cache fol
 | `make model`, `make model-faults` | The Murphi models and their fault variants (outside CI, a few minutes) |
 | `make bank-place`, `make bank-route`, `make bank-gds`, `make bank-views` | Partition flow stage by stage, and its views for the top |
 | `make top-place`, `make top-stitch`, `make top-cts`, `make top-route`, `make top-gds` | Top flow stage by stage |
-| `make top-eco` | ECO on the routed top: hold and slew repair on extracted wires and more router passes (`TOP_ECO=1` makes the fill stage take its result). Not in the default flow: on top-65 its router session routed every net again over the existing wires |
+| `make top-eco` | ECO on the routed top: hold and slew repair on extracted wires and more router passes (`TOP_ECO=1` makes the fill stage take its result). Not in the default flow: at the top its router session routes every net again over the existing wires (top-65, top-71e) |
 | `make flat-timing`, `make top-ir`, `make checks` | Flat timing, the top IR estimate, the own checks |
 | `make handoff` | The hand-off views of both levels with their manifest, in `build/handoff` |
 
