@@ -334,8 +334,8 @@ control draw catches 20 of 20.
 
 Whether mutant 18 is set aside depends on the proof finishing within the command's minute. A clean clone of commit
 4bdab85 ran ``make ci`` (four cores) beside a detailed route on twelve threads, and its draw of the top caught 25 of
-30 with mutant 18 among the survivors, so that CI step failed; on an idle machine the same draw had caught 26 of 30
-(clean clone of db8b010). This is a weakness of the check's margin, not of the bench.
+30 with mutant 18 among the survivors, so that CI step failed; on an idle machine the same draw caught 26 of 30
+(clean clones of db8b010 and d375019). This is a weakness of the check's margin, not of the bench.
 
 Each survivor changes a value that no output reads in any state that the design can reach, so no test at the pins
 can catch it. The reasons follow, with the exact change of each mutant.
