@@ -843,7 +843,8 @@ node bits met. Run top-71 clocked them 60 ps later: sign-off then read the ready
 outputs at -47.5 ps, but the registers stood up to 55.7 ps after the mean arrival, where sign-off allows 5% of the
 period (47.2 ps), and the latest spine register came 121.3 ps after the earliest partition register at SS, over
 the 100 ps skew limit. Both limits bound the offset, so it is 30 ps, which by top-71's figures balances the two
-paths at about -36 ps each (an estimate, not yet run). Hold into these registers from the rest of the spine loses
+paths at about -36 ps each (an estimate). At global route of trial top-72 it left the ready paths at -41.8 ps and the
+node outputs at -8.7 ps. Hold into these registers from the rest of the spine loses
 the same amount at SS and less at FF, and is repaired like any other hold path.
 
 .. list-table::

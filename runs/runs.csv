@@ -106,3 +106,4 @@ top-71,2026-12-24,4bdab85,grunion_bvh,detailed route,,,,,18,,,global route of to
 top-71,2026-12-24,4bdab85,grunion_bvh,final,-51.8,-10270.0,0.7,0,15,7666.7,54879,made with RESPONSE_SKEW=60 (the default then); fill GDS extraction and a full signoff run --record (-j 12; 31 min); SIGNOFF FAIL 20 passed, failed clocks (port skew 55.7 ps against 47.2 ps on 1168 port registers); setup -51.8 ps on 1095 endpoints (lookup clock-gate enable; top-70 -86.3 on 2062); ready inputs -25.0; output setup -47.5 ps on 610 (-3.1 on 1); hold FF +0.7 ps; routing 15 violations 13 shorts (29 and 9); DRC 2 markers of M6.S.1; LVS 8 shorts; IR 5.14%/5.53%; slew 171 pins 560.3 ps; mutants pass; tap report SS spread 8.7 insertion 510.5 skew 121.3 ps (fails the 100 ps limit) and FF 7.0/322.2/78.1
 flat-08,2026-12-24,4bdab85,grunion_bvh,flat timing (routed),-52.2,-18281.5,0.7,,,,,routed and extracted top-71 with bank-27; SS func setup -52.2 hold +6.8; FF func +109.3 hold +0.7; shift met; spine to partition setup +250.4 hold +92.3/+33.5 ps at SS/FF; partition to spine +222.2 and hold +60.7/+17.1; tap spread 8.7 ps; boundary skew 107.8 ps at SS; the own check fails on SS setup only
 top-71e,2026-12-24,d08ca97,grunion_bvh,ECO trial,-51.8,,0.7,,4662633,,,trial of the ECO stage on a copy of top-71's routed database (12 threads): extracted timing read with every loaded driver annotated; 23 nets at the router's markers and 1 repaired cell cleared, guides removed from 57780 routed nets; the router's pass 0 ended with 4662633 markers (top-65's trial: 2.9 million) and the session stopped on its connectivity check with pins not reached on thousands of nets whose guides had been removed; 15 min 46 s, peak 38.7 GB; the ECO stage does not work at the top as written
+top-72,2026-12-24,7056428,grunion_bvh,global route,-46.5,-34828.3,10.0,0,,7666.2,54873,trial from top-71's placement with the response registers' offset at the new default of 30 ps (12 threads, clock tree and global route only): no overflow; ready inputs -41.8 ps and node outputs -8.7 ps (top-71 at 60 ps: -20.3 and -22.0 ps, and sign-off then read the outputs 25 ps worse than global route); not routed
