@@ -164,6 +164,40 @@ if {![dict size $response_registers]} {
   error "no register is captured from the ready inputs"
 }
 
+# USEFUL SKEW
+# In the sign-off of run top-71 the worst register paths at SS ran from registers with wide slack at their own D
+# pins into registers or a clock gate whose outputs had hundreds of ps to spare. Such a register is balanced
+# earlier (it launches into the miss) or later (it captures it) than the other groups, by the offset given here.
+# Each entry's slacks are those of top-71 at SS (D pin, worst path out), so that the offset leaves both sides met.
+# The offsets stay inside the clock plan's skew limit: the earliest partition register of top-71 stood 42 ps before
+# the spine's target, so an early group 40 ps before it keeps the minimum, and a late group 30 ps after it ends
+# level with the response group. Hold repair covers the paths that the offsets tighten.
+set useful_skew {
+  {^u_park_table/g_port\[[01]\]\.take_last}              -40 {D +147, out -51.8 into the lookup's second-word gate}
+  {^u_fill_steer/bank_fill_row\[}                         -40 {D +750, out -37.4 into the park table's fill data}
+  {^u_park_table/g_port\[[01]\]\.(keep_data|rest_data)\[} 30 {D -37.4 from the fill rows, out +718}
+  {^u_refill_ctrl/outstanding_slot\[}                      30 {D -29.9 from fill_valid, out +785}
+  {^u_refill_ctrl/line_high\[}                             30 {D -4.7 from miss_ready, out +743}
+  {^u_lookup/equal\[}                                      30 {D -19.2 from the claimed select, out +765}
+  {^u_lookup/new_entry\[}                                  30 {D -4.9 from take_last, out +715}
+  {^u_treelet_table/(at_limit|near_limit|zero0)\[}         30 {D -17.2, out +780}
+  {^u_treelet_table/zero1\[}                               30 {D -4.5, out +342}
+  {^u_port_in[01]/entry_valid\[}                           30 {D -14.8 from tu1_req_valid, out +717}
+  {^u_lookup/g_buffer\[[01]\]\.u_second_gate/u_icg$}        30 {enable -51.8, its 21 registers D +97, out +714}
+}
+# Names are matched as the netlist gives them, without the database's escapes.
+proc skew_offset {name} {
+  set name [string map [list \\ ""] $name]
+  foreach {pattern offset reason} $::useful_skew {
+    if {[regexp $pattern $name]} {
+      return $offset
+    }
+  }
+  return 0
+}
+set skew_counts [dict create]
+set group_offsets [dict create]
+
 set south_bottom [microns [[[$block findInst u_bank2] getBBox] yMin]]
 set groups [dict create]
 foreach iterm $spine_sinks {
@@ -181,10 +215,33 @@ foreach iterm $spine_sinks {
   } else {
     set group head
   }
+  set offset [skew_offset [[$iterm getInst] getName]]
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
     append group _gated
+  } elseif {$group eq "response" && $offset != 0} {
+    error "response register [[$iterm getInst] getName] has a useful skew entry"
+  } elseif {$offset < 0} {
+    append group _early
+  } elseif {$offset > 0} {
+    append group _late
   }
+  foreach {pattern - -} $useful_skew {
+    if {[regexp $pattern [string map [list \\ ""] [[$iterm getInst] getName]]]} {
+      dict incr skew_counts $pattern
+    }
+  }
+  set group_offset [expr {[string match *_gated $group] ? 0 : $offset}]
+  if {[dict exists $group_offsets $group] && [dict get $group_offsets $group] != $group_offset} {
+    error "group $group mixes offsets [dict get $group_offsets $group] and $group_offset"
+  }
+  dict set group_offsets $group $group_offset
   dict lappend groups $group $iterm
+}
+foreach {pattern offset reason} $useful_skew {
+  if {![dict exists $skew_counts $pattern]} {
+    error "useful skew entry $pattern matches no register or clock gate"
+  }
+  puts [format "USEFUL SKEW %+d ps: %d sinks %s" $offset [dict get $skew_counts $pattern] $pattern]
 }
 set spine_taps {}
 dict for {group iterms} $groups {
@@ -259,20 +316,49 @@ set target [expr {$tap_mean + [dict get $bank_insertion mean]}]
 puts [format "BALANCE taps at %.1f ps, partition insertion %.1f ps, spine target %.1f ps" $tap_mean \
   [dict get $bank_insertion mean] $target]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set trim_masters [lmap name {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_SL
+  BUFx4_ASAP7_75t_R} {[ord::get_db] findMaster $name}]
+if {[lsearch $trim_masters NULL] >= 0} {
+  error "a trim master is missing from the libraries"
+}
 dict for {group tap} $spine_taps {
   set sinks [clock_sinks [[$tap findITerm Y] getNet]]
   set mean [lindex [arrival_stats $sinks] 1]
-  set group_target [expr {$group eq "response" ? $target + $response_skew : $target}]
+  if {$group eq "response"} {
+    set group_target [expr {$target + $response_skew}]
+  } else {
+    set group_target [expr {$target + [dict get $group_offsets $group]}]
+  }
   set step 15.0
+  set last ""
   for {set index 0} {$group_target - $mean > $step / 2 && $index < 40} {incr index} {
-    delay_pin [$tap findITerm A] "clk_delay_${group}_$index" $delay_master
+    set last [delay_pin [$tap findITerm A] "clk_delay_${group}_$index" $delay_master]
     estimate_parasitics -placement
     set later [lindex [arrival_stats $sinks] 1]
     set step [expr {$later - $mean}]
     set mean $later
   }
-  puts [format "BALANCE %s: %d registers at %.1f ps after %d buffers, target %.1f ps" $group [llength $sinks] \
-    $mean $index $group_target]
+  # A BUFx4 step is 25 to 35 ps, so a chain alone leaves a group up to half of that off its target: in trial
+  # top-73a the response group ended 5 ps early and the largest hub group 12 ps early at the tree, and the ready
+  # inputs read about 20 ps worse than with the same target in top-72. The last buffer of the chain therefore
+  # takes whichever of the trim masters brings the group's mean nearest its target.
+  if {$last ne ""} {
+    set best_master [$last getMaster]
+    set best_error [expr {abs($group_target - $mean)}]
+    foreach master $trim_masters {
+      $last swapMaster $master
+      set trial [lindex [arrival_stats $sinks] 1]
+      if {abs($group_target - $trial) < $best_error} {
+        set best_master $master
+        set best_error [expr {abs($group_target - $trial)}]
+      }
+    }
+    $last swapMaster $best_master
+    estimate_parasitics -placement
+    set mean [lindex [arrival_stats $sinks] 1]
+  }
+  puts [format "BALANCE %s: %d registers at %.1f ps after %d buffers (last %s), target %.1f ps" $group \
+    [llength $sinks] $mean $index [expr {$last eq "" ? "-" : [[$last getMaster] getName]}] $group_target]
 }
 
 # CLOCK GATES
@@ -294,7 +380,7 @@ foreach pass {0 1} {
   foreach gate $gates {
     set sinks [dict get $gate_sinks $gate]
     if {![llength $sinks]} continue
-    set early [expr {$target - [lindex [arrival_stats $sinks] 1]}]
+    set early [expr {$target + [skew_offset [$gate getName]] - [lindex [arrival_stats $sinks] 1]}]
     set count [expr {$pass == 0 ? ($early > $step / 2) : int(floor($early / $step + 0.5))}]
     for {set index 0} {$index < $count} {incr index} {
       set buffer [delay_pin [$gate findITerm CLK] "clk_delay_gate${pass}_${index}_[$gate getId]" $delay_master]

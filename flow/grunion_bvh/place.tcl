@@ -134,6 +134,72 @@ dict for {name boxes} $regions {
 }
 puts "PADDING $output_padding sites on $padded_outputs foot cells that drive output pins"
 
+# STACK COLUMNS
+# The two M9 straps nearest the spine's axis stand 5.4 um either side of it and drop stacked vias to the rails
+# through M2 to M8 in every row. The response select packs between them, and 16 of the router's last 18 markers
+# of run top-71 were signal wires on M2 and M3 that met those stacks (x 121.1 and 132.0 um, y 64 to 96 um). A
+# placement blockage STACK_KEEPOUT um wide (default 1.08, twenty sites) along each of the two columns over the
+# foot region's height keeps cell pins out from under the stacks, so that their access runs on free tracks.
+set stack_keepout [expr {[info exists ::env(STACK_KEEPOUT)] ? $::env(STACK_KEEPOUT) : 1.08}]
+if {$stack_keepout > 0} {
+  set m9 [[ord::get_db_tech] findLayer M9]
+  set columns {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $m9 || [$box getDY] < [$box getDX]} continue
+        set centre [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {abs($centre - $axis) < 6.0 && [lsearch -real $columns $centre] < 0} {
+          lappend columns $centre
+        }
+      }
+    }
+  }
+  if {[llength $columns] != 2} {
+    error "expected the two M9 straps nearest the axis, found [llength $columns] at $columns"
+  }
+  # The tap cells stand on the same columns, so the keep-out is cut around them row by row: a fixed cell inside a
+  # blockage fails the placement check.
+  set fixed_boxes {}
+  foreach inst $block_insts {
+    if {![$inst isFixed]} continue
+    set box [$inst getBBox]
+    if {[microns [$box xMax]] < $axis - 7.0 || [microns [$box xMin]] > $axis + 7.0} continue
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach centre $columns {
+    set x0 [expr {round(($centre - $stack_keepout / 2) * $dbu)}]
+    set x1 [expr {round(($centre + $stack_keepout / 2) * $dbu)}]
+    set pieces 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] < round($core_y0 * $dbu) || [$box yMax] > round($foot_top * $dbu)} continue
+      if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+      set spans [list [list $x0 $x1]]
+      foreach fixed $fixed_boxes {
+        lassign $fixed fx0 fy0 fx1 fy1
+        if {$fy1 <= [$box yMin] || $fy0 >= [$box yMax] || $fx1 <= $x0 || $fx0 >= $x1} continue
+        set cut {}
+        foreach span $spans {
+          lassign $span a b
+          if {$fx0 > $a} { lappend cut [list $a [expr {min($b, $fx0)}]] }
+          if {$fx1 < $b} { lappend cut [list [expr {max($a, $fx1)}] $b] }
+        }
+        set spans $cut
+      }
+      foreach span $spans {
+        lassign $span a b
+        if {$b > $a} {
+          odb::dbBlockage_create $block $a [$box yMin] $b [$box yMax]
+          incr pieces
+        }
+      }
+    }
+    puts [format "STACK KEEPOUT %.2f um at x %.3f um, y %.3f to %.3f um, %d pieces" $stack_keepout $centre \
+      $core_y0 $foot_top $pieces]
+  }
+}
+
 # FOOT PADDING
 # The response select packs at the placement density between the south partitions' response pins, and after two
 # router passes its own nets held most of the markers there (run top-65: 5,511 in y 40 to 100 um, M2 end-of-line
