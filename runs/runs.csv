@@ -107,5 +107,5 @@ top-71,2026-12-24,4bdab85,grunion_bvh,final,-51.8,-10270.0,0.7,0,15,7666.7,54879
 flat-08,2026-12-24,4bdab85,grunion_bvh,flat timing (routed),-52.2,-18281.5,0.7,,,,,routed and extracted top-71 with bank-27; SS func setup -52.2 hold +6.8; FF func +109.3 hold +0.7; shift met; spine to partition setup +250.4 hold +92.3/+33.5 ps at SS/FF; partition to spine +222.2 and hold +60.7/+17.1; tap spread 8.7 ps; boundary skew 107.8 ps at SS; the own check fails on SS setup only
 top-71e,2026-12-24,d08ca97,grunion_bvh,ECO trial,-51.8,,0.7,,4662633,,,trial of the ECO stage on a copy of top-71's routed database (12 threads): extracted timing read with every loaded driver annotated; 23 nets at the router's markers and 1 repaired cell cleared, guides removed from 57780 routed nets; the router's pass 0 ended with 4662633 markers (top-65's trial: 2.9 million) and the session stopped on its connectivity check with pins not reached on thousands of nets whose guides had been removed; 15 min 46 s, peak 38.7 GB; the ECO stage does not work at the top as written
 top-72,2026-12-24,7056428,grunion_bvh,global route,-46.5,-34828.3,10.0,0,,7666.2,54873,trial from top-71's placement with the response registers' offset at the new default of 30 ps (12 threads, clock tree and global route only): no overflow; ready inputs -41.8 ps and node outputs -8.7 ps (top-71 at 60 ps: -20.3 and -22.0 ps, and sign-off then read the outputs 25 ps worse than global route); not routed
-top-73a,2026-12-24,3118601+,grunion_bvh,global route,-60.7,-64255.4,10.0,0,,7696.1,55239,trial from top-71's placement (8 threads; clock tree and global route only) with the useful-skew groups (two take_last and seven fill-row registers 40 ps early; 345 capture registers and the lookup's two second-word gates 30 ps late) and the response offset at 30 ps; before the balance trim: the response group ended 5 ps and the largest hub group 12 ps under their targets and the ready inputs read -60.3 ps (top-72: -41.8) with the node outputs at +5.0 ps; placement-estimate arrivals of the response registers 514.4 ps against 535.8 in top-72; not routed
-top-73,2026-12-24,3118601+,grunion_bvh,global route,-51.0,-39638.5,10.0,0,,7697.9,55217,floorplan to global route (12 threads) with the useful-skew groups; the balance's last delay buffer trimmed among six masters (every spine group within 3 ps of its target at the tree); a 1.08 um placement keep-out along the two M9 stack columns 5.4 um either side of the axis over the foot region (881 pieces cut around the taps); no overflow; worst path the ready inputs (-51.0 ps) and node outputs -4.3 ps; the lookup's second-word gate enable -57.7 ps before the last repair (take_last now 83 ps after the gate's clock pin; 125 ps in top-71's sign-off); detailed route started with 16 passes
+top-73a,2026-12-24,9db5eac,grunion_bvh,global route,-60.7,-64255.4,10.0,0,,7696.1,55239,trial from top-71's placement (8 threads; clock tree and global route only) with the useful-skew groups (two take_last and seven fill-row registers 40 ps early; 345 capture registers and the lookup's two second-word gates 30 ps late) and the response offset at 30 ps; before the balance trim: the response group ended 5 ps and the largest hub group 12 ps under their targets and the ready inputs read -60.3 ps (top-72: -41.8) with the node outputs at +5.0 ps; placement-estimate arrivals of the response registers 514.4 ps against 535.8 in top-72; not routed
+top-73,2026-12-24,9db5eac,grunion_bvh,global route,-51.0,-39638.5,10.0,0,,7697.9,55217,floorplan to global route (12 threads) with the useful-skew groups; the balance's last delay buffer trimmed among six masters (every spine group within 3 ps of its target at the tree); a 1.08 um placement keep-out along the two M9 stack columns 5.4 um either side of the axis over the foot region (881 pieces cut around the taps); no overflow; worst path the ready inputs (-51.0 ps) and node outputs -4.3 ps; the lookup's second-word gate enable -57.7 ps before the last repair (take_last now 83 ps after the gate's clock pin; 125 ps in top-71's sign-off); detailed route started with 16 passes
