@@ -7,11 +7,12 @@ APB master. These notes give what a chip team needs to place and connect it. The
 specified in the note Interface, and the partition's port budgets in the note Partition budgets.
 
 The block is not signed off. Every check of the partition passes (runs bank-24 and bank-27); its verdict is open
-on the die-area goal alone. The top has been routed, extracted and written to GDS five times (runs top-61, top-65,
-top-69, top-70 and top-71), and the sign-off of top-71 fails on the port skew of the response registers, setup at
-SS, the detailed router's remaining markers beside the supply stacks at the spine's axis, the slew of corridor
-spans and the IR drop at the partitions' lumped terminals. Where a figure below names an earlier run, it has not
-yet been measured again on top-71. Figures at the top rest on the partition's views and on the SRAM's typical-only view, so every top figure
+on the die-area goal alone. The top has been routed, extracted and written to GDS six times (runs top-61, top-65,
+top-69, top-70, top-71 and top-73), and the sign-off of top-73 fails on setup at SS (the traversal ready inputs
+first), the detailed router's remaining markers in one cluster of the response select, the slew of corridor spans,
+the IR drop at the partitions' lumped terminals, and two items that top-73 broke and whose fixes no full run has
+used yet (n-wells without a tap between the supply-stack keep-outs, and the clock slew at four port registers at
+TT). Where a figure below names an earlier run, it has not yet been measured again on top-73. Figures at the top rest on the partition's views and on the SRAM's typical-only view, so every top figure
 below is an estimate.
 
 Hand-off views
@@ -54,8 +55,8 @@ Note the following about these views:
   typical. A chip team must merge a real macro layout and timing before tape-out.
 - The SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which finds the reference register of the
   port budgets on the loaded design. A session without that file needs the reference pin given directly. In the
-  sign-off of top-71 it is ``u_treelet_table/g_slot[21].tag[13]$_DFF_P_/CLK`` for ``clk`` and
-  ``u_apb_regs/staged_pinned[1]$_SDFFE_PN0P_/CLK`` for ``pclk`` at SS.
+  sign-off of top-73 it is ``u_park_table/g_port[1].g_entry[11].data[1]$_DFF_P_/CLK`` for ``clk`` and
+  ``u_apb_regs/prdata[1]$_SDFFE_PN0P_/CLK`` for ``pclk`` at SS.
 - No abstract or timing view of the whole block is written. A chip team that places the block needs a LEF and a
   Liberty view of ``grunion_bvh``, and no target makes them yet.
 
@@ -178,7 +179,7 @@ chip's grid must land on those straps over those rows. Measured so far:
    * - Top
      - 2.5%
      - 5.14% VDD at ``u_bank2`` and 5.53% VSS at ``u_bank3``, each partition as one terminal (estimate)
-     - top-71
+     - top-73 (equal in top-71)
 
 Clock latency at the ports
 --------------------------
@@ -186,7 +187,7 @@ Clock latency at the ports
 The port budgets (613 ps outside for the traversal ports, 425 ps for fill and miss, 2.5 ns for APB) count from the
 mean clock arrival at the block's registers, after the ``clk`` or ``pclk`` pin. The clock at the traversal units'
 and the L1's own port flops must therefore arrive at the block's clock pin arrival plus this mean. The mean is the
-midpoint of the early and late arrival, and the figures are from the sign-off of top-71 on extraction:
+midpoint of the early and late arrival, and the figures are the reference registers' arrivals in the sign-off of top-73 on extraction:
 
 .. list-table::
    :header-rows: 1
@@ -196,25 +197,25 @@ midpoint of the early and late arrival, and the figures are from the sign-off of
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 421.7
-     - 321.3
-     - 263.7
+     - 405.8
+     - 309.2
+     - 254.2
    * - ``pclk``
-     - 84.8
-     - 61.8
-     - 49.2
+     - 89.8
+     - 65.0
+     - 51.6
 
-Sign-off holds every port register within 5% of the period (47.2 ps) of the mean. In top-71 the response
-registers, clocked 60 ps later than the rest of the spine, stood up to 55.7 ps after it, and that item fails; the
-flow's offset for the next run is 30 ps (Specification, section Clock plan). The tap report on the extracted top
+Sign-off holds every port register within 5% of the period (47.2 ps) of the mean, and this passes in top-73 with
+the response registers clocked 30 ps after the spine's target (at 60 ps, in top-71, they stood up to 55.7 ps after
+the mean and the item failed; Specification, section Clock plan). The tap report on the extracted top
 (``build/grunion_bvh/reports/6_taps.rpt``) gives the same tree on the late edge, with the 5% derate: the mean over
-the spine's 6,903 flops is 452.5 ps at SS and 282.3 ps at FF, and the taps at the partitions' clock pins are at 184.1
-to 192.8 ps and 122.5 to 129.5 ps.
+the spine's 6,903 flops is 435.8 ps at SS and 272.4 ps at FF, and the taps at the partitions' clock pins are at 186.0
+to 195.1 ps and 123.8 to 131.2 ps (top-73).
 
 A mismatch between the chip's arrival at a unit's flops and this mean moves the unit's edge against the budget
 picosecond for picosecond. A unit clock that arrives early by some time takes that time from setup at the block's
 outputs and from hold at the block's inputs, and a late one takes it from setup at the inputs and hold at the
-outputs. The slack at the block's ports in the sign-off of top-71 (``scripts/port_slack.py`` on its timing facts)
+outputs. The slack at the block's ports in the sign-off of top-73 (``scripts/port_slack.py`` on its timing facts)
 sets the tolerance that is left today:
 
 .. list-table::
@@ -228,29 +229,29 @@ sets the tolerance that is left today:
      - Early, SS / FF
      - Late, SS / FF
    * - Traversal
-     - -25.0 / 109.3
-     - 44.1 / 12.3
-     - -47.5 / 110.8
-     - 141.6 / 73.7
-     - none / 12.3
-     - none / 73.7
+     - -57.0 / 86.8
+     - 45.0 / 11.2
+     - -27.5 / 126.2
+     - 123.2 / 62.2
+     - none / 11.2
+     - none / 62.2
    * - Fill and miss
-     - -29.9 / 185.9
-     - 54.5 / 28.5
-     - 291.2 / 388.0
-     - 108.3 / 47.7
-     - 54.5 / 28.5
-     - none / 47.7
+     - -21.7 / 207.3
+     - 45.7 / 19.6
+     - 227.0 / 351.2
+     - 127.1 / 61.2
+     - 45.7 / 19.6
+     - none / 61.2
    * - APB
-     - 1,995.8 / 2,221.8
-     - 51.6 / 21.2
-     - 2,235.2 / 2,345.7
-     - 140.3 / 67.0
-     - 51.6 / 21.2
-     - 140.3 / 67.0
+     - 1,990.3 / 2,213.1
+     - 53.7 / 22.5
+     - 2,229.8 / 2,347.9
+     - 133.7 / 63.8
+     - 53.7 / 22.5
+     - 133.7 / 63.8
 
-Slack is in ps. The worst traversal input is ``tu0_rsp_ready`` into the response register, the worst traversal
-output is ``tu0_rsp_node[408]``, and the worst fill input is ``fill_valid`` into the refill controller. At SS the
+Slack is in ps. The worst traversal input is ``tu1_rsp_ready`` into the response register, the worst traversal
+output is ``tu0_rsp_node[733]``, and the worst fill input is ``miss_ready`` into the refill controller. At SS the
 traversal ports have no tolerance in either direction, and the L1 none for a late clock, until setup at SS closes.
 
 Resets
@@ -341,13 +342,20 @@ Sign-off
      - nothing in bank-24; in bank-27 only the die-area goal, which the locked limits gained after bank-24 and
        which stands in the pending list; antenna is not judged (the kit has no antenna rules)
    * - ``grunion_bvh``
+     - top-73
+     - SIGNOFF FAIL
+     - LVS (145 n-wells without a tap between the supply-stack keep-outs, left empty by the fill; 6 shorts), clock
+       slew at TT (69.6 ps on four entry_valid clock pins, limit 60 ps), setup at SS (-57.0 ps, 1,803 endpoints,
+       1,536 of them the traversal ready inputs), output setup at SS (-27.5 ps, 135 endpoints), slew (175 pins,
+       corridor spans), routing (35 violations, 10 shorts), DRC (4 markers of M4.S.2 on 245 of 1,222 windows), IR
+       drop (5.53%); run with ``--record``, whose figures stand in ``runs/signoff.csv``
+   * - ``grunion_bvh``
      - top-71
      - SIGNOFF FAIL
      - port skew (the response registers up to 55.7 ps from the mean arrival, limit 47.2 ps), setup at SS (-51.8 ps,
        1,095 endpoints, led by the hub's clock gate enables), output setup at SS (-47.5 ps, 610 endpoints), slew
        (171 pins, corridor spans), routing (15 violations, 13 shorts), DRC (2 markers of M6.S.1 on 245 of 1,222
-       windows), LVS (8 shorts), IR drop (5.53%); run with ``--record``, whose figures stand in
-       ``runs/signoff.csv``
+       windows), LVS (8 shorts), IR drop (5.53%)
    * - ``grunion_bvh``
      - top-70
      - SIGNOFF OPEN
@@ -373,6 +381,13 @@ Sign-off
      - setup at SS (-131.5 ps in the lookup, 2,320 endpoints), output setup at SS (-26.8 ps, 34 endpoints),
        routing (96,491 violations), DRC (7,140 markers), LVS (2,339 shorts, 2,324 untapped n-wells), IR drop
        (8.17%), mutants (25 of 30), the record of figures
+
+In top-73 equivalence, the RTL match, bench, coverage, gate simulation, crossings, constraints, exceptions,
+corners, parasitics, power, placement, macros, the grid, mutants, hold (+24.8 ps at SS, +1.4 ps at FF) and the port
+skew pass. Flat timing across both levels (run flat-09) fails only setup at SS in ``func`` (-63.5 ps); hold is
++6.8 ps at SS and +1.4 ps at FF, and every crossing of a partition boundary is met at both corners. The tap report
+passes at both corners: spread 9.1 and 7.4 ps, insertion 481.6 and 305.5 ps, skew 96.6 and 66.3 ps at SS and FF;
+flat timing gives 92.6 ps of boundary skew at SS.
 
 In top-71 equivalence, the RTL match, bench, coverage, gate simulation, crossings, constraints, exceptions,
 corners, parasitics, power, placement, macros, the grid, mutants and hold pass (+19.0 ps at SS, +0.7 ps at FF).
@@ -457,16 +472,15 @@ copy, so coupling between the top's M6 and M7 wires and the partition's wires be
 What is open
 ------------
 
-- The top's detailed route: 16 router passes leave 18 violations (top-71), 16 of them in the response select beside
-  the stack columns of the M9 straps 5.4 um either side of the axis, and the DRC (2 markers), LVS (8 shorts) and
-  routing checks fail on them.
-- Setup at SS: -51.8 ps (top-71), led by the hub's clock gate enables and the park table, with -25.0 ps at the
-  traversal ready inputs, -47.5 ps at the node outputs and -29.9 ps at ``fill_valid``. The traversal ports have
-  no clock tolerance at SS.
-- The response registers' clock offset: at 60 ps (top-71) it breaks the port skew and the 100 ps skew limit; the
-  flow now uses 30 ps, not yet run.
-- The slew of the corridor spans (171 pins over 320 ps).
-- The top IR drop at the partitions' lumped terminals (5.14% VDD and 5.53% VSS, top-71), with each partition's
+- The top's detailed route: 16 router passes leave 41 violations (top-73), all in one cluster of the response
+  select west of the axis, and the DRC (4 markers), LVS (6 shorts) and routing checks fail on them.
+- Two items that top-73 broke, whose fixes are in the flow but in no full run yet: n-wells without a tap between
+  the supply-stack keep-outs (the fill stage now removes the placement blockages first) and the clock slew at TT on
+  four entry_valid clock pins (each useful-skew entry now takes a tap of its own).
+- Setup at SS: -57.0 ps (top-73), led by the traversal ready inputs, with -27.5 ps at the node outputs and -21.7 ps
+  at ``miss_ready``; the hub's worst path is at -38.6 ps. The traversal ports have no clock tolerance at SS.
+- The slew of the corridor spans (175 pins over 320 ps, top-73).
+- The top IR drop at the partitions' lumped terminals (5.14% VDD and 5.53% VSS, top-73), with each partition's
   current spread over its supply straps not modelled; the worst spine cell drops 2.12% (top-69).
 - The partition's 54% utilization (46.4% built) and the die area that follows from it.
 - The SRAM's layout and its slow and fast timing, the via resistance in the handed-off parasitics, and a LEF and

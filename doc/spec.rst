@@ -844,8 +844,49 @@ outputs at -47.5 ps, but the registers stood up to 55.7 ps after the mean arriva
 period (47.2 ps), and the latest spine register came 121.3 ps after the earliest partition register at SS, over
 the 100 ps skew limit. Both limits bound the offset, so it is 30 ps, which by top-71's figures balances the two
 paths at about -36 ps each (an estimate). At global route of trial top-72 it left the ready paths at -41.8 ps and the
-node outputs at -8.7 ps. Hold into these registers from the rest of the spine loses
+node outputs at -8.7 ps. In the sign-off of run top-73 the port skew passed and the skew of the clock plan was
+96.6 ps at SS, while the ready paths missed by 57.0 ps and the node outputs by 27.5 ps. Hold into these registers from the rest of the spine loses
 the same amount at SS and less at FF, and is repaired like any other hold path.
+
+A few more spine registers are clocked off the common target on purpose (useful skew), each where sign-off of run
+top-71 showed a wide slack on one side of the register and a miss on the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Offset
+     - Top-71 at SS: slack at D, worst path out
+   * - ``u_park_table`` take_last (2)
+     - 40 ps early
+     - +147 ps; -51.8 ps into the lookup's second-word clock gate
+   * - ``u_fill_steer`` bank_fill_row (7)
+     - 40 ps early
+     - +750 ps; -37.4 ps into the park table's fill data
+   * - ``u_park_table`` keep_data and rest_data (84)
+     - 30 ps late
+     - -37.4 ps; +718 ps
+   * - ``u_refill_ctrl`` outstanding_slot (10) and line_high (27)
+     - 30 ps late
+     - -29.9 ps from ``fill_valid``, -4.7 ps from ``miss_ready``; +743 ps
+   * - ``u_lookup`` equal (64) and new_entry (42)
+     - 30 ps late
+     - -19.2 and -4.9 ps; +715 ps
+   * - ``u_treelet_table`` at_limit, near_limit, zero0, zero1 (68)
+     - 30 ps late
+     - -17.2 ps; +342 ps
+   * - ``u_port_in0/1`` entry_valid (8)
+     - 30 ps late
+     - -14.8 ps from ``tu1_req_valid``; +717 ps
+   * - ``u_lookup`` second-word clock gates (2) and their 42 registers
+     - 30 ps late
+     - gate enable -51.8 ps; registers +97 ps at D, +714 ps out
+
+The offsets stay inside the skew limit: the earliest partition register stands about 42 ps before the spine's
+target, so the early groups do not lower the minimum, and the late groups end level with the response registers.
+Each group is brought to its target by a chain of delay buffers in front of its tap; a chain step is 25 to 35 ps, so
+the last buffer of each chain takes whichever of six buffer masters brings the group's mean nearest its target
+(within 3 ps at the tree of run top-73, against up to 12 ps off without it in trial top-73a).
 
 .. list-table::
    :header-rows: 1

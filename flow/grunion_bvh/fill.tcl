@@ -18,6 +18,17 @@ foreach inst [$block getInsts] {
 }
 puts "TAPS $swapped taps take TAPCELL_ASAP7_75t_L"
 
+# PLACEMENT BLOCKAGES
+# The keep-out along the supply stacks (place.tcl) has served once the cells are placed. Left in, it keeps the
+# fillers out as well, and the rows between the two stack columns then break into n-wells without a tap (run
+# top-73: 145 wells at the axis). The routed database's blockages are therefore removed before the fill.
+set blockages [$block getBlockages]
+set removed [llength $blockages]
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+puts "BLOCKAGES $removed placement blockages removed before the fill"
+
 # FILL
 # Plain fillers of each threshold flavor, so that implants stay whole. Decaps placed after routing can break
 # spacing to the wires.

@@ -6,18 +6,22 @@ in four bank partitions of five 256x128 SRAMs, and answers two traversal units w
 miss. The partition `bvh_bank` is hardened once and placed four times, in mirrored pairs around a central spine
 that holds the request and response crossbar, the residency tables, the refill controller and the APB registers.
 
-![Routed top level (run top-71)](runs/grunion_bvh_route_top71.png)
+![Routed top level (run top-73)](runs/grunion_bvh_route_top73.png)
 
 The design is **not signed off**. Every check of the partition passes on its routed database (run bank-24, rebuilt
 on a new machine as bank-27 with equal figures); its verdict is SIGNOFF OPEN because the die-area goal of the locked
 limits stands in `signoff/pending` with the partition's utilization. The top has been through GDS and a full
-`signoff run` five times. In run top-71 the flow reads the port budgets against the same reference register as
-sign-off (it had read them about 50 ps earlier before), and the registers captured from the ready inputs are
-clocked 60 ps later than the rest of the spine. Its sign-off (SIGNOFF FAIL, 20 groups passed) fails on the port
-skew that this offset caused (55.7 ps against 47.2 ps), on setup at SS (-51.8 ps on 1,095 endpoints, led by a clock
-gate enable in the hub; top-70: -86.3 ps on 2,062) and output setup (-47.5 ps), the router's 18 remaining markers
-beside the supply stacks at the spine's axis (15 routing violations, 2 DRC markers, 8 LVS shorts), the slew of the
-corridor spans, and the IR drop at the partitions' lumped terminals. Every failed item stands in
+`signoff run` six times; the latest is run top-73, recorded in `runs/signoff.csv`. Top-73 clocks the response
+registers 30 ps after the spine's target (60 ps in top-71), clocks a few hub registers early or late where
+sign-off showed slack on one side and a miss on the other (specification, section Clock plan), and keeps the
+placement off the supply stacks beside the spine's axis. Its sign-off (SIGNOFF FAIL, 20 groups passed) now passes
+the port skew, and the tap report passes spread, insertion and skew at both corners (skew 96.6 ps at SS, 121.3 ps
+in top-71). It fails on setup at SS (-57.0 ps on 1,803 endpoints, led by the traversal ready inputs; the hub's
+clock gate enable went from -51.8 to -30.8 ps) and output setup (-27.5 ps), on 35 router markers in one cluster
+of the response select (10 shorts, 4 DRC markers, 6 LVS shorts), on the slew of the corridor spans, on the IR drop
+at the partitions' lumped terminals, and on two items that top-73 broke and whose fixes the flow now holds but no
+full run has used: 145 n-wells without a tap between the two stack keep-outs (the fill left the keep-outs empty)
+and the clock slew at four entry_valid registers at TT (69.6 ps against 60 ps). Every other failed item stands in
 `signoff/pending` with its figure and cause. The RTL is frozen at commit ee12ca9.
 
 ## Targets and results
@@ -38,17 +42,18 @@ corridor spans, and the IR drop at the partitions' lumped terminals. Every faile
 | Partition hold buffers | under 10% of cell area | 7.1% (1,036 cells, 83.7 um2) | bank-22, own check | met |
 | Partition utilization | 54% | 46.4%; three arrangements at 54% overflow global route | bank-22; bank-23, bank-25, bank-26 | open, pending |
 | Top setup at SS, placed | WNS -47 ps or better at this stage | -1.4 ps | top-65, 35df217 | met at placement |
-| Top setup at SS, global route | 0 | -47.3 ps, TNS -10,279 ps, against sign-off's reference register (top-70: -71.8 ps when read the same way) | top-71, 4bdab85 | open, estimate |
-| Top setup at SS, routed | 0 | -51.8 ps (1,095 endpoints, 10.3 ns in all; the hub's clock gate enables and park table, the ready inputs at -25.0 ps); output setup -47.5 ps on 610 node bits; top-70: -86.3 ps and -3.1 ps | `signoff run`, top-71, 4bdab85 | open, pending, estimate |
-| Top hold at SS and FF, routed | 0 | +19.0 ps at SS, +0.7 ps at FF (sign-off); +6.8 ps and +0.7 ps flat (flat-08) | `signoff run`, top-71; flat-08 | met, estimate |
-| Top slew | 320 ps at most | 171 pins over, 560.3 ps at the worst corridor landing buffer | `signoff run`, top-71 | open, pending, estimate |
-| Traversal ready inside the block | 613 ps outside | input setup -25.0 ps at SS with the response registers clocked 60 ps later (top-71; top-70: -86.3 ps); that offset breaks the port skew (55.7 ps against 47.2 ps) | `signoff run`, top-71 | open, pending, estimate |
-| Top global route | no overflow | 0; corridor nets on M7 over a south partition 460 of 480 | top-71 | met |
-| Top detailed route, DRC, LVS | clean | 18 router violations after 16 passes (top-70: 31), 15 in sign-off's routing check (13 shorts), 16 of them beside the supply stacks 5.4 um either side of the axis; 2 DRC markers of M6.S.1 on 245 of the die's 1,222 windows; 8 LVS shorts; no untapped n-well | `signoff run`, top-71 | open, pending |
+| Top setup at SS, global route | 0 | -51.0 ps, TNS -39,639 ps, the ready inputs (top-71: -47.3 ps, TNS -10,279 ps, with the response registers 60 ps later) | top-73, 9db5eac | open, estimate |
+| Top setup at SS, routed | 0 | -57.0 ps (1,803 endpoints, 49.4 ns in all; 1,536 of them the ready inputs, the hub's worst -38.6 ps); output setup -27.5 ps on 135 node bits; top-71: -51.8 ps and -47.5 ps | `signoff run`, top-73, 9db5eac | open, pending, estimate |
+| Top hold at SS and FF, routed | 0 | +24.8 ps at SS, +1.4 ps at FF (sign-off); +6.8 ps at SS and +1.4 ps at FF flat (flat-09) | `signoff run`, top-73; flat-09 | met, estimate |
+| Top slew | 320 ps at most | 175 pins over, 538.5 ps at the worst corridor landing buffer | `signoff run`, top-73 | open, pending, estimate |
+| Top clock slew at TT | 60 ps at most | 69.6 ps at four entry_valid clock pins of the traversal ports, on a late tap shared with other registers of the select band (top-71 met); the flow now gives each useful-skew entry its own tap, not yet run through sign-off | `signoff run`, top-73 | open, fix not yet run |
+| Traversal ready inside the block | 613 ps outside | input setup -57.0 ps at SS with the response registers clocked 30 ps later (top-73); at 60 ps -25.0 ps (top-71), but that offset broke the port skew and the 100 ps skew limit; port skew passes in top-73 | `signoff run`, top-73 | open, pending, estimate |
+| Top global route | no overflow | 0 | top-73 | met |
+| Top detailed route, DRC, LVS | clean | 41 router violations after 16 passes (top-71: 18), 35 in sign-off's routing check (10 shorts), all in one cluster of the response select west of the axis and none beside the supply stacks (top-71: 16); 4 DRC markers of M4.S.2 on 245 of the die's 1,222 windows; 6 LVS shorts; 145 n-wells without a tap between the stack keep-outs, which the fill stage now fills (LVS-only check on top-73f below) | `signoff run`, top-73 | open, pending |
 | Top die area | 103,245 um2 at most (goal) | 116,470 um2 | top-61 to top-69 | open, pending |
-| Tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | spread 8.7 ps, insertion 510.5 ps and skew 121.3 ps at SS (tap report); boundary skew 107.8 ps (flat-08); the skew comes from the response registers' 60 ps offset (top-70: 78.9 ps) | tap report of top-71, flat-08 | open (skew), estimate |
-| Flat timing across both levels | closed | SS func -52.2 ps, TNS -18,281.5 ps (flat-07 on top-70: -92.8 ps); hold +6.8 ps at SS and +0.7 ps at FF; every crossing met at both corners | flat-08 | open, estimate |
-| Top IR drop | 2.5% | 5.14% VDD, 5.53% VSS at a partition's lumped terminal (equal in top-70; top-69: 9.44% and 7.08%, before the M8 straps over the partitions went to 5.4 um per supply); 2.12% VDD at the worst spine cell (top-69) | `signoff run`, top-71 | open, pending, estimate |
+| Tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | spread 9.1 ps, insertion 481.6 ps and skew 96.6 ps at SS; 7.4, 305.5 and 66.3 ps at FF (tap report); boundary skew 92.6 ps at SS (flat-09); top-71 with a 60 ps offset: skew 121.3 ps | tap report of top-73, flat-09 | met, estimate |
+| Flat timing across both levels | closed | SS func -63.5 ps, TNS -60,269.9 ps (flat-08 on top-71: -52.2 ps); hold +6.8 ps at SS and +1.4 ps at FF; every crossing met at both corners | flat-09 | open, estimate |
+| Top IR drop | 2.5% | 5.14% VDD, 5.53% VSS at a partition's lumped terminal (equal in top-70, top-71 and top-73; top-69: 9.44% and 7.08%, before the M8 straps over the partitions went to 5.4 um per supply); 2.12% VDD at the worst spine cell (top-69) | `signoff run`, top-73 | open, pending, estimate |
 | SLVT share of cells | 35% at most | 21.2% partition, 21.5% top | bank-22, top-65 | met |
 | Cells in all | about 89,000 planned | 57,847 at RTL freeze | top-53 synthesis | below plan |
 
@@ -66,8 +71,11 @@ Closed:
 - The partition: floorplan, grid, scan chains, clock tree, routing, GDS and views. Every check of its `signoff run`
   passes (runs bank-24 and bank-27); the die-area goal is open with its utilization, below.
 - The top taken from synthesis through the H-tree, global and detailed routing, fill, extraction and the GDS, with
-  `signoff run` in both modes at every corner (runs top-61, top-65, top-69, top-70 and top-71). Equivalence, the
-  RTL match, gate simulation, crossings, constraints, hold, power, the grid and the mutants pass in top-71.
+  `signoff run` in both modes at every corner (runs top-61, top-65, top-69, top-70, top-71 and top-73). Equivalence, the
+  RTL match, gate simulation, crossings, constraints, hold, power, the grid and the mutants pass in top-73.
+- Port skew and the clock plan's skew: with the response registers 30 ps after the spine's target, sign-off's port
+  skew passes and the tap report gives 96.6 ps of skew at SS (limit 100 ps; top-71 at 60 ps: 121.3 ps), with
+  flat timing's boundary skew at 92.6 ps (run top-73, flat-09).
 - The flow's own timing reads the port budgets as sign-off does (the SDC after the parasitics), and its SPEF is
   written and read with the divider `|`, so that no loaded driver of the top is left without parasitics (35,366
   were in top-70's final report, ECO and tap report).
@@ -86,26 +94,33 @@ Closed:
 
 Open, listed in `signoff/pending` or in the runs table:
 
-- The top's detailed route: 16 router passes leave 18 violations (run top-71; top-70: 31), 16 beside the stack
-  columns of the M9 straps 5.4 um either side of the axis in the response select and 2 at the spine's west edge in
-  the foot, so DRC (2 markers), routing (15) and 8 LVS shorts fail. The ECO stage, which now also reroutes the nets
-  at the router's markers, does not work at the top: on a copy of top-71 (trial top-71e) the router's first pass
-  over the routed database ended with 4.66 million markers and the session stopped on its connectivity check, on
-  nets whose guides it had removed. The flow does without it; the markers have to be kept out at placement.
-- Top setup at SS: -51.8 ps routed (top-71; top-70: -86.3 ps). The worst paths are now in the hub: the lookup's
-  clock gate enables after about 790 ps of logic, checked at the gate's clock pin, the park table's fill compare from
-  the head's registers, and `fill_valid` into the refill controller (-29.9 ps). The traversal ready inputs are at
-  -25.0 ps and the node outputs at -47.5 ps, with the response registers clocked 60 ps later than the spine; the two
-  still need about 72 ps more together than their 600 ps.
-- Port skew and clock skew: the 60 ps offset of top-71 put the response registers up to 55.7 ps from the mean
-  arrival (limit 47.2 ps) and the flat skew at 121.3 ps at SS (limit 100 ps). The flow's default offset is now 30
-  ps, which no run has used yet.
-- The corridor spans' landings: 171 pins over the 320 ps slew limit (top-71); each span runs about 210 um
-  unbuffered and its wire sets the slew.
-- The top's IR drop at the partitions' lumped terminals (5.14% VDD, 5.53% VSS in top-70 and top-71); a lumped
-  terminal leaves out how the current divides over the partition's M5 straps. The worst spine cell drops 2.12%
-  (top-69).
-- Hold at FF has 0.7 ps left at the top (top-71, sign-off and flat timing alike).
+- The top's detailed route: 16 router passes leave 41 violations (run top-73; top-71: 18), all in one cluster of
+  the response select between the west M9 stack column and the axis, where the select's clock root meets the
+  response ports' select nets; the keep-out along the stack columns cleared the 16 markers of top-71 there. DRC (4
+  markers), routing (35) and 6 LVS shorts fail. The ECO stage, which also reroutes the nets at the router's
+  markers, does not work at the top: on a copy of top-71 (trial top-71e) the router's first pass over the routed
+  database ended with 4.66 million markers and the session stopped on its connectivity check, on nets whose guides
+  it had removed. The flow does without it; the markers have to be kept out at placement.
+- Two items that top-73 broke, with their fixes in the flow but not yet in a full run: 145 n-wells without a tap
+  between the two stack keep-outs, since the fill left the keep-outs empty (the fill stage now removes the
+  placement blockages first; see the runs table, top-73f, for the LVS-only check of that fix on top-73's route),
+  and the clock slew at TT on four entry_valid clock pins (69.6 ps against 60 ps), on a late tap shared with other
+  registers of the select band (each useful-skew entry now takes its own tap; trial top-74a).
+- Top setup at SS: -57.0 ps routed on 1,803 endpoints (top-73; top-71: -51.8 ps on 1,095). 1,536 of them are the
+  traversal ready inputs (-57.0 ps), and the node outputs miss by 27.5 ps; together the two paths need about 85 ps
+  more than their 600 ps, and the port skew and the 100 ps skew limit bound the offset between them to about 30 ps.
+  Three attempts have missed the ready paths (a tree built by location, the 60 ps offset of top-71, and useful skew
+  with the 30 ps offset in top-73); what is left needs a register stage on the ready path, a change of the frozen
+  RTL. The hub's paths are at -38.6 ps (the fill steer's done_slot into the park table), -31.4 ps (the lookup's
+  claimed select) and -30.8 ps (the clock gate enable, -51.8 ps in top-71).
+- The corridor spans' landings: 175 pins over the 320 ps slew limit (top-73); each span runs about 210 um
+  unbuffered and its wire sets the slew. A wider rule on M7 does not fit: the technology LEF allows M7 widths of
+  0.032 um and then 0.16 um or more, so a wider span takes 0.16 um and its spacing, which leaves at most about 145
+  such tracks across a 28 um corridor for its 240 spans.
+- The top's IR drop at the partitions' lumped terminals (5.14% VDD, 5.53% VSS in top-70, top-71 and top-73); a
+  lumped terminal leaves out how the current divides over the partition's M5 straps. The worst spine cell drops
+  2.12% (top-69).
+- Hold at FF has 1.4 ps left at the top (top-73, sign-off and flat timing alike).
 - CI's mutant draw of the top meets its bar (26 of 30) only when the proof that sets mutant 18 aside finishes
   within the command's minute; beside a router run it did not, and the CI step failed (note Verification).
 - The partition's 54% utilization and the die-area goals: three macro arrangements at 54% overflow global route.
