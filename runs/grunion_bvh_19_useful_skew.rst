@@ -105,7 +105,8 @@ Two new failures came with the run's changes:
 - 145 n-wells reach no tap, all at x 126.576 um (the axis) between y 60 and 88 um. The keep-out blockages stayed in
   the routed database, so the fill left them empty, and each row between the two stack columns became a well
   without a tap. The fill stage now removes the database's placement blockages before it places fillers. That
-  fix was applied to a copy of top-73's routed database (top-73f) and checked with ``signoff run --only lvs``.
+  fix was applied to a copy of top-73's routed database (top-73f) and checked with ``signoff run --only lvs``: the
+  wells item passes there, and only the 6 shorts of the router's markers remain.
 - The clock pins of four ``entry_valid`` registers of the traversal ports had 69.6 ps of slew at TT (limit 60 ps).
   Those registers shared one late tap with 45 other registers of the select band (53 sinks); the leaf tree below
   it was not read in detail. Each useful-skew entry now takes a tap of its own in each location group (trial top-74a, clock tree

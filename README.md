@@ -49,7 +49,7 @@ and the clock slew at four entry_valid registers at TT (69.6 ps against 60 ps). 
 | Top clock slew at TT | 60 ps at most | 69.6 ps at four entry_valid clock pins of the traversal ports, on a late tap shared with other registers of the select band (top-71 met); the flow now gives each useful-skew entry its own tap, not yet run through sign-off | `signoff run`, top-73 | open, fix not yet run |
 | Traversal ready inside the block | 613 ps outside | input setup -57.0 ps at SS with the response registers clocked 30 ps later (top-73); at 60 ps -25.0 ps (top-71), but that offset broke the port skew and the 100 ps skew limit; port skew passes in top-73 | `signoff run`, top-73 | open, pending, estimate |
 | Top global route | no overflow | 0 | top-73 | met |
-| Top detailed route, DRC, LVS | clean | 41 router violations after 16 passes (top-71: 18), 35 in sign-off's routing check (10 shorts), all in one cluster of the response select west of the axis and none beside the supply stacks (top-71: 16); 4 DRC markers of M4.S.2 on 245 of the die's 1,222 windows; 6 LVS shorts; 145 n-wells without a tap between the stack keep-outs, which the fill stage now fills (LVS-only check on top-73f below) | `signoff run`, top-73 | open, pending |
+| Top detailed route, DRC, LVS | clean | 41 router violations after 16 passes (top-71: 18), 35 in sign-off's routing check (10 shorts), all in one cluster of the response select west of the axis and none beside the supply stacks (top-71: 16); 4 DRC markers of M4.S.2 on 245 of the die's 1,222 windows; 6 LVS shorts; 145 n-wells without a tap between the stack keep-outs, which the fill stage now fills (wells item passes on top-73f, LVS only) | `signoff run`, top-73 | open, pending |
 | Top die area | 103,245 um2 at most (goal) | 116,470 um2 | top-61 to top-69 | open, pending |
 | Tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | spread 9.1 ps, insertion 481.6 ps and skew 96.6 ps at SS; 7.4, 305.5 and 66.3 ps at FF (tap report); boundary skew 92.6 ps at SS (flat-09); top-71 with a 60 ps offset: skew 121.3 ps | tap report of top-73, flat-09 | met, estimate |
 | Flat timing across both levels | closed | SS func -63.5 ps, TNS -60,269.9 ps (flat-08 on top-71: -52.2 ps); hold +6.8 ps at SS and +1.4 ps at FF; every crossing met at both corners | flat-09 | open, estimate |
@@ -103,7 +103,7 @@ Open, listed in `signoff/pending` or in the runs table:
   it had removed. The flow does without it; the markers have to be kept out at placement.
 - Two items that top-73 broke, with their fixes in the flow but not yet in a full run: 145 n-wells without a tap
   between the two stack keep-outs, since the fill left the keep-outs empty (the fill stage now removes the
-  placement blockages first; see the runs table, top-73f, for the LVS-only check of that fix on top-73's route),
+  placement blockages first; on top-73's route with that fill, run top-73f, sign-off's wells item passes),
   and the clock slew at TT on four entry_valid clock pins (69.6 ps against 60 ps), on a late tap shared with other
   registers of the select band (each useful-skew entry now takes its own tap; trial top-74a).
 - Top setup at SS: -57.0 ps routed on 1,803 endpoints (top-73; top-71: -51.8 ps on 1,095). 1,536 of them are the
