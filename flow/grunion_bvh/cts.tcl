@@ -195,6 +195,20 @@ proc skew_offset {name} {
   }
   return 0
 }
+# Each entry takes a tap of its own in each location group: in run top-73 one late tap served the traversal
+# ports' entry_valid registers with others of the select band, and four of its clock pins broke the 60 ps clock
+# slew limit at TT (69.6 ps).
+proc skew_entry {name} {
+  set name [string map [list \\ ""] $name]
+  set index 0
+  foreach {pattern offset reason} $::useful_skew {
+    if {[regexp $pattern $name]} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
 set skew_counts [dict create]
 set group_offsets [dict create]
 
@@ -221,9 +235,9 @@ foreach iterm $spine_sinks {
   } elseif {$group eq "response" && $offset != 0} {
     error "response register [[$iterm getInst] getName] has a useful skew entry"
   } elseif {$offset < 0} {
-    append group _early
+    append group _early_[skew_entry [[$iterm getInst] getName]]
   } elseif {$offset > 0} {
-    append group _late
+    append group _late_[skew_entry [[$iterm getInst] getName]]
   }
   foreach {pattern - -} $useful_skew {
     if {[regexp $pattern [string map [list \\ ""] [[$iterm getInst] getName]]]} {
