@@ -112,4 +112,4 @@ top-73,2026-12-24,9db5eac,grunion_bvh,global route,-51.0,-39638.5,10.0,0,,7697.9
 top-73,2026-12-24,9db5eac,grunion_bvh,final,-57.0,-49400.0,1.4,0,41,7697.9,55217,detailed route 16 passes on 12 threads (2 h 36 min; peak 29.1 GB): 31005 11185 10595 1467 598 298 228 198 158 91 81 66 61 50 50 41 violations; all 41 in one cluster at x 116-126 y 88.5-91 um (response select; select clock root) and none beside the M9 stack columns (top-71: 16); fill GDS extraction and a full signoff run --record (-j 12); SIGNOFF FAIL 20 passed; port skew passes (top-71 failed); failed lvs (145 untapped n-wells between the stack keep-outs left empty by the fill; 6 shorts) and clocks (slew at TT 69.6 ps on 4 entry_valid clock pins); setup SS -57.0 ps on 1803 endpoints (1536 ready inputs; hub worst -38.6; clock-gate enable -30.8 from -51.8); output setup -27.5 ps on 135 (-47.5 on 610); hold SS +24.8 FF +1.4; routing 35 violations 10 shorts; DRC 4 markers M4.S.2; IR 5.14%/5.53%; slew 175 pins 538.5 ps; mutants pass; tap report SS spread 9.1 insertion 481.6 skew 96.6 ps and FF 7.4/305.5/66.3 (all within limits)
 flat-09,2026-12-24,9db5eac,grunion_bvh,flat timing (routed),-63.5,-60269.9,1.4,,,,,routed and extracted top-73 with bank-27; SS func setup -63.5 hold +6.8; FF func +81.6 hold +1.4; shift met; spine to partition setup +273.1 hold +96.9/+36.3 ps at SS/FF; partition to spine +171.5 and hold +107.3/+47.9; tap spread 9.2 ps; boundary skew 92.6 ps at SS (flat-08: 107.8); the own check fails on SS setup only
 top-73f,2026-12-25,5e83323,grunion_bvh,fill and LVS check,,,,,,,,top-73's routed database through the fill stage that removes the placement blockages first (881 removed; 3 threads) then extraction and GDS; signoff run --only lvs (-j 4): 6 of 7 items passed, the wells item passes (top-73: 145 untapped n-wells), the 6 shorts of the router's markers remain (pending); tap report passes
-top-74a,2026-12-25,bef5e7a+,grunion_bvh,global route,-57.4,-50911.2,10.0,0,,7709.6,55349,trial from top-73's placement (8 threads; clock tree and global route only) with a tap of its own for each useful-skew entry in each location group (16 such taps); clock slew at the eight entry_valid clock pins at most 15.9 ps on the placement estimate (top-73's global route read the same way: 64.5 ps; sign-off of top-73 at TT: 69.6 ps); ready inputs -57.4 ps and node outputs +3.1 ps (top-73: -51.0 and -4.3), the largest hub group ended 15.6 ps before its target after one buffer; not routed
+top-74a,2026-12-25,f9f476f,grunion_bvh,global route,-57.4,-50911.2,10.0,0,,7709.6,55349,trial from top-73's placement (8 threads; clock tree and global route only) with a tap of its own for each useful-skew entry in each location group (16 such taps); clock slew at the eight entry_valid clock pins at most 15.9 ps on the placement estimate (top-73's global route read the same way: 64.5 ps; sign-off of top-73 at TT: 69.6 ps); ready inputs -57.4 ps and node outputs +3.1 ps (top-73: -51.0 and -4.3), the largest hub group ended 15.6 ps before its target after one buffer; not routed
