@@ -46,7 +46,7 @@ and the clock slew at four entry_valid registers at TT (69.6 ps against 60 ps). 
 | Top setup at SS, routed | 0 | -57.0 ps (1,803 endpoints, 49.4 ns in all; 1,536 of them the ready inputs, the hub's worst -38.6 ps); output setup -27.5 ps on 135 node bits; top-71: -51.8 ps and -47.5 ps | `signoff run`, top-73, 9db5eac | open, pending, estimate |
 | Top hold at SS and FF, routed | 0 | +24.8 ps at SS, +1.4 ps at FF (sign-off); +6.8 ps at SS and +1.4 ps at FF flat (flat-09) | `signoff run`, top-73; flat-09 | met, estimate |
 | Top slew | 320 ps at most | 175 pins over, 538.5 ps at the worst corridor landing buffer | `signoff run`, top-73 | open, pending, estimate |
-| Top clock slew at TT | 60 ps at most | 69.6 ps at four entry_valid clock pins of the traversal ports, on a late tap shared with other registers of the select band (top-71 met); the flow now gives each useful-skew entry its own tap, not yet run through sign-off | `signoff run`, top-73 | open, fix not yet run |
+| Top clock slew at TT | 60 ps at most | 69.6 ps at four entry_valid clock pins of the traversal ports, on a late tap shared with other registers of the select band (top-71 met); the flow now gives each useful-skew entry its own tap (15.9 ps on the placement estimate of trial top-74a), not yet run through sign-off | `signoff run`, top-73 | open, fix not yet run |
 | Traversal ready inside the block | 613 ps outside | input setup -57.0 ps at SS with the response registers clocked 30 ps later (top-73); at 60 ps -25.0 ps (top-71), but that offset broke the port skew and the 100 ps skew limit; port skew passes in top-73 | `signoff run`, top-73 | open, pending, estimate |
 | Top global route | no overflow | 0 | top-73 | met |
 | Top detailed route, DRC, LVS | clean | 41 router violations after 16 passes (top-71: 18), 35 in sign-off's routing check (10 shorts), all in one cluster of the response select west of the axis and none beside the supply stacks (top-71: 16); 4 DRC markers of M4.S.2 on 245 of the die's 1,222 windows; 6 LVS shorts; 145 n-wells without a tap between the stack keep-outs, which the fill stage now fills (wells item passes on top-73f, LVS only) | `signoff run`, top-73 | open, pending |
@@ -105,7 +105,8 @@ Open, listed in `signoff/pending` or in the runs table:
   between the two stack keep-outs, since the fill left the keep-outs empty (the fill stage now removes the
   placement blockages first; on top-73's route with that fill, run top-73f, sign-off's wells item passes),
   and the clock slew at TT on four entry_valid clock pins (69.6 ps against 60 ps), on a late tap shared with other
-  registers of the select band (each useful-skew entry now takes its own tap; trial top-74a).
+  registers of the select band (each useful-skew entry now takes its own tap; in trial top-74a those clock pins read at most 15.9 ps on the
+  placement estimate, against 64.5 ps for top-73 read the same way).
 - Top setup at SS: -57.0 ps routed on 1,803 endpoints (top-73; top-71: -51.8 ps on 1,095). 1,536 of them are the
   traversal ready inputs (-57.0 ps), and the node outputs miss by 27.5 ps; together the two paths need about 85 ps
   more than their 600 ps, and the port skew and the 100 ps skew limit bound the offset between them to about 30 ps.
