@@ -364,6 +364,34 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -clk_nets [join $leaf_nets " "] -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable
 set_propagated_clock [all_clocks]
+
+# SELECT ROOTS
+# The tree builder puts a tree's root buffer at the centre of its sinks. For the select's trees that centre is the
+# spine axis in the middle of both ports' select multiplexers, whose AO22 and AO221 cells fill the rows there with
+# pins. The root's nets carry the tree's double-spacing rule. The router's last markers of run top-80 (two spacing
+# markers) and of run top-85 (four of its five, one of them an M2 short) sat at that root, at x 125.9 um, y 88.6 um,
+# against clk_tap_select and the root's output net; those of run top-76 (two M2 shorts between signal nets) sat
+# 4 to 5 um north of it among the same multiplexers. Each root buffer of a select tree therefore moves beside its
+# tap buffer, which stands at the sink nearest the group's centre, and legalisation finds its row.
+set moved_roots 0
+dict for {group tap} $spine_taps {
+  if {![string match select* $group]} continue
+  foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set root [$iterm getInst]
+    if {![string match clkbuf_0_* [$root getName]]} continue
+    lassign [$root getLocation] old_x old_y
+    lassign [$tap getLocation] x y
+    $root setLocation [expr {$x + [[$tap getMaster] getWidth]}] $y
+    $root setPlacementStatus PLACED
+    puts [format "SELECT ROOT %s from %.2f, %.2f um to beside %s at %.2f, %.2f um" [$root getName] \
+      [microns $old_x] [microns $old_y] [$tap getName] [microns $x] [microns $y]]
+    incr moved_roots
+  }
+}
+if {$moved_roots == 0} {
+  error "no root buffer of a select tree was found"
+}
 detailed_placement
 estimate_parasitics -placement
 
