@@ -159,6 +159,12 @@ proc ready_registers {block ports} {
   return $found
 }
 set response_skew [expr {[info exists ::env(RESPONSE_SKEW)] ? $::env(RESPONSE_SKEW) : 30.0}]
+# Of the response registers, the taken flags of each port (taken_select) end the ready port's longest branch: a
+# buffer, two wire buffers and two AND4 gates after the input buffer. In the sign-off of run top-85 that path met by
+# 0.1 ps at SS and flat timing (flat-15) missed it by 8.1 ps, while every path out of the flags had 101 ps to spare
+# (top-85 at SS, routed). The flags therefore take a tap of their own, TAKEN_SKEW later than the response group.
+set taken_skew [expr {[info exists ::env(TAKEN_SKEW)] ? $::env(TAKEN_SKEW) : 20.0}]
+set taken_pattern {^u_rsp_port[01]/taken_select\[}
 set response_registers [ready_registers $block {tu0_rsp_ready tu1_rsp_ready}]
 if {![dict size $response_registers]} {
   error "no register is captured from the ready inputs"
@@ -218,6 +224,9 @@ foreach iterm $spine_sinks {
   set y [microns [lindex [[$iterm getInst] getLocation] 1]]
   if {[dict exists $response_registers [[$iterm getInst] getName]]} {
     set group response
+    if {[regexp $taken_pattern [string map [list \\ ""] [[$iterm getInst] getName]]]} {
+      set group response_taken
+    }
   } elseif {$y < $south_bottom} {
     set group foot
   } elseif {$y < $south_y} {
@@ -245,12 +254,20 @@ foreach iterm $spine_sinks {
     }
   }
   set group_offset [expr {[string match *_gated $group] ? 0 : $offset}]
+  if {$group eq "response_taken"} {
+    set group_offset [expr {$response_skew + $taken_skew}]
+  }
   if {[dict exists $group_offsets $group] && [dict get $group_offsets $group] != $group_offset} {
     error "group $group mixes offsets [dict get $group_offsets $group] and $group_offset"
   }
   dict set group_offsets $group $group_offset
   dict lappend groups $group $iterm
 }
+if {![dict exists $groups response_taken]} {
+  error "no taken flag was found among the response registers"
+}
+puts [format "TAKEN FLAGS %d registers %+.0f ps after the response group" [llength [dict get $groups response_taken]] \
+  $taken_skew]
 foreach {pattern offset reason} $useful_skew {
   if {![dict exists $skew_counts $pattern]} {
     error "useful skew entry $pattern matches no register or clock gate"
@@ -315,11 +332,18 @@ detailed_placement
 # 60 ps at TT on placement estimates (trial top-82). Moved, the worst register clock pin read 31.0 ps at TT on the
 # same estimate (trial top-83; top-80's direct gates 80.7 ps there and 90.9 ps in sign-off). The clock tree builder
 # then reaches the moved gates' clock pins.
+# In the sign-off of run top-85 the latest registers of the tap report were the 40 behind the core control's command
+# gate (492.3 ps at SS, skew 113.0 ps against 100 ps), which still had a tree: an ICGx1 in RVT with a 92.7 ps clock
+# slew at its input (40.9 ps in the gate), then two levels of BUFx12 (31.6 and 28.2 ps). A gate with up to twice
+# DIRECT_GATE_SINKS registers now also drives them directly, through two BUFx12, each at the centre of one half of
+# its registers split along their longer spread; this takes the command gate, the eight port entry gates (35
+# registers each) and the two handshake gates (33 and 45) off the tree builder.
 set direct_gate_sinks [expr {[info exists ::env(DIRECT_GATE_SINKS)] ? $::env(DIRECT_GATE_SINKS) : 24}]
 set direct_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set direct_gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 set gated_nets {}
 set direct_gates 0
+set split_gates 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm GCLK] getNet]
@@ -330,34 +354,81 @@ foreach inst [$block getInsts] {
       }
     }
     set loads [expr {[llength [$net getITerms]] - 1}]
-    if {$loads <= $direct_gate_sinks && [llength [clock_sinks $net]] == $loads} {
+    if {$loads <= 2 * $direct_gate_sinks && [llength [clock_sinks $net]] == $loads} {
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend sinks $iterm
+        }
+      }
+      # A gate with more than DIRECT_GATE_SINKS registers splits them in two halves along their longer spread,
+      # each half with its own buffer at its centre.
+      set halves [list $sinks]
+      if {$loads > $direct_gate_sinks} {
+        set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+        set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set keyed [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
+        set middle [expr {[llength $keyed] / 2}]
+        set halves [list [lmap pair [lrange $keyed 0 [expr {$middle - 1}]] {lindex $pair 1}] \
+          [lmap pair [lrange $keyed $middle end] {lindex $pair 1}]]
+      }
       set sum_x 0.0
       set sum_y 0.0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
+      foreach iterm $sinks {
         lassign [[$iterm getInst] getLocation] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
       }
       $inst swapMaster $direct_gate_master
       $inst setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
-      set buffer [odb::dbInst_create $block $direct_buffer_master ${plain}_buffer]
       set gate_net [odb::dbNet_create $block ${plain}_gate]
       $gate_net setSigType CLOCK
       [$inst findITerm GCLK] disconnect
       [$inst findITerm GCLK] connect $gate_net
-      [$buffer findITerm A] connect $gate_net
-      [$buffer findITerm Y] connect $net
-      $buffer setLocation {*}[$inst getLocation]
-      $buffer setPlacementStatus PLACED
+      set index 0
+      foreach half $halves {
+        if {$index == 0} {
+          set half_net $net
+          set buffer [odb::dbInst_create $block $direct_buffer_master ${plain}_buffer]
+        } else {
+          set half_net [odb::dbNet_create $block ${plain}_half$index]
+          $half_net setSigType CLOCK
+          set buffer [odb::dbInst_create $block $direct_buffer_master ${plain}_buffer$index]
+          foreach iterm $half {
+            $iterm disconnect
+            $iterm connect $half_net
+          }
+        }
+        [$buffer findITerm A] connect $gate_net
+        [$buffer findITerm Y] connect $half_net
+        if {[llength $halves] == 1} {
+          $buffer setLocation {*}[$inst getLocation]
+        } else {
+          set half_x 0.0
+          set half_y 0.0
+          foreach iterm $half {
+            lassign [[$iterm getInst] getLocation] x y
+            set half_x [expr {$half_x + $x}]
+            set half_y [expr {$half_y + $y}]
+          }
+          $buffer setLocation [expr {round($half_x / [llength $half])}] [expr {round($half_y / [llength $half])}]
+        }
+        $buffer setPlacementStatus PLACED
+        incr index
+      }
       incr direct_gates
+      if {[llength $halves] > 1} {
+        incr split_gates
+      }
     } else {
       lappend gated_nets $plain
     }
   }
 }
-puts "SMALL GATES $direct_gates gates as [$direct_gate_master getName] drive one [$direct_buffer_master getName] each,\
-  [llength $gated_nets] get a tree"
+puts "SMALL GATES $direct_gates gates as [$direct_gate_master getName] drive [$direct_buffer_master getName] buffers,\
+  $split_gates of them two, [llength $gated_nets] get a tree"
 set leaf_nets [concat [lmap group [dict keys $spine_taps] {string cat clk_tap_$group}] $gated_nets pclk]
 # Clock wires on M5
 set_wire_rc -clock -layer M5
