@@ -861,6 +861,11 @@ node outputs at -8.7 ps. In the sign-off of run top-73 the port skew passed and 
 read 96.8 ps, -64.9 ps and -26.0 ps. Hold into these registers from the rest of the spine loses
 the same amount at SS and less at FF, and is repaired like any other hold path.
 
+Of these registers, the taken flags of both ports (``taken_select``, 64 registers) end the ready input's longest
+branch, an input buffer, a BUFx2, two wire buffers and two AND4 gates. In the sign-off of run top-85 that path met
+by 0.1 ps at SS and flat timing missed it by 8.1 ps, while every path out of the flags had 101 ps to spare. The flags
+therefore have a tap of their own, 20 ps after the response registers (50 ps after the spine's target).
+
 A few more spine registers are clocked off the common target on purpose (useful skew), each where sign-off of run
 top-71 showed a wide slack on one side of the register and a miss on the other:
 
@@ -920,7 +925,17 @@ buffers to 21 registers: 28 ps in the gate and 63 ps below it, which put the ske
 branches as a whole came 20 to 78 ps after the free hub group on extraction, while the placement estimate that
 balances them had put them within 8 ps of it. Run top-80 let each such gate drive its registers directly as an
 ICGx5: the skew fell to 89.5 ps at SS, but 593 register clock pins missed the 60 ps slew limit at TT (up to
-90.9 ps), because placement had left the gates about 40 um from their registers.
+90.9 ps), because placement had left the gates about 40 um from their registers. With the gate moved and the
+buffer beside it (run top-85) the clock slew met the limit (48.1 ps at TT).
+
+A gate with 25 to 48 registers drives them the same way through two BUFx12, one at the centre of each half of its
+registers, split along their longer spread. In run top-85 such gates still had trees, and the 40 registers of the
+core control's command gate came latest in the tap report (492.3 ps at SS, skew 113.0 ps): an ICGx1 with a 92.7 ps
+clock slew at its input, then two levels of buffers. Only the two fill gates (128 registers each) keep a tree.
+
+The tree builder puts a tree's root buffer at the centre of its registers. For the select's trees that is the spine
+axis among both ports' select multiplexers, where the router's last markers of runs top-80 and top-85 lay against
+the root's nets (in top-85 an M2 short). Each root buffer of a select tree therefore stands beside its tap buffer.
 
 Hold between spine stations and mirrored partitions depends on the tap arrivals. It is closed on every
 partition-to-spine path at both corners with 5% OCV, and hold buffers stay under 10% of cell area.
