@@ -36,7 +36,7 @@ $(eval $(call top_stamp,cts,$(TOP_DIR)/5_place.def $(TOP_DIR)/bank_insertion_SS.
 $(eval $(call top_stamp,taps,$(TOP_DIR)/5_cts.odb $(TOP_DIR)/bank_insertion_SS.txt $(TOP_DIR)/bank_insertion_FF.txt $(TOP_FLOW)/taps.tcl $(TOP_FLOW)/htree.tcl $(TOP_FLOW)/load.tcl,$(TOP_DIR)/5_cts.odb))
 $(eval $(call top_stamp,grt,$(TOP_DIR)/5_cts.odb $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/route_use.tcl $(TOP_ROUTE_SCRIPTS) constraints/grunion_bvh.sdc,$(TOP_DIR)/5_cts.odb))
 $(eval $(call top_stamp,route,$(TOP_DIR)/6_grt.odb $(TOP_FLOW)/route.tcl $(TOP_ROUTE_SCRIPTS) constraints/grunion_bvh.sdc $(TOP_STAMPS)/route_passes,$(TOP_DIR)/6_grt.odb $(TOP_STAMPS)/route_passes))
-$(eval $(call top_stamp,swap,$(TOP_DIR)/6_route.odb $(TOP_FLOW)/swap.tcl $(TOP_FLOW)/swap_apply.tcl $(TOP_ROUTE_SCRIPTS) constraints/grunion_bvh.sdc,$(TOP_DIR)/6_route.odb))
+$(eval $(call top_stamp,swap,$(TOP_DIR)/6_route.odb $(TOP_DIR)/bank_insertion_SS.txt $(TOP_FLOW)/swap.tcl $(TOP_FLOW)/swap_apply.tcl $(TOP_FLOW)/htree.tcl $(TOP_ROUTE_SCRIPTS) constraints/grunion_bvh.sdc,$(TOP_DIR)/6_route.odb $(TOP_DIR)/bank_insertion_SS.txt))
 $(eval $(call top_stamp,fill,$(TOP_DIR)/$(TOP_FILL_INPUT) $(TOP_FLOW)/fill.tcl $(TOP_FLOW)/load.tcl,$(TOP_DIR)/$(TOP_FILL_INPUT)))
 $(eval $(call top_stamp,eco,$(TOP_DIR)/6_route.odb $(TOP_FLOW)/eco.tcl $(TOP_ROUTE_SCRIPTS) constraints/grunion_bvh.sdc $(TOP_STAMPS)/eco_passes,$(TOP_DIR)/6_route.odb $(TOP_STAMPS)/eco_passes))
 $(eval $(call top_stamp,final,$(TOP_DIR)/6_final.odb $(TOP_FLOW)/final.tcl $(TOP_ROUTE_SCRIPTS) constraints/grunion_bvh.sdc,$(TOP_DIR)/6_final.odb))

@@ -246,6 +246,93 @@ for {set round 1} {$round <= $rounds} {incr round} {
     $round [llength $paths] $hold_target [llength $chosen] [worst_slack max] [worst_slack min]]
 }
 
+# CLOCK TRIM
+# The tap report bounds the clock plan's skew: the latest register of either level against the earliest, at SS. In
+# run top-86 the taken flags' tap (TAKEN_SKEW after the response group) came latest on extraction, at 485.8 ps against
+# 383.6 ps (skew 102.2 ps), while its delay chain had put them on target on placement estimates. Where the skew
+# exceeds trim_target, the buffers of the delay chain in front of the latest group's tap take their SLVT masters,
+# one at a time from the tap backwards, like the swaps above: same footprint, wires unchanged. A swap that brings
+# setup at SS below the lower of 0 and the slack before it, or hold below hold_floor, is taken back and ends the trim.
+source $::env(PROJECT_ROOT)/flow/grunion_bvh/htree.tcl
+set trim_target 95.0
+set bank_ss [read_bank_insertion $build/bank_insertion_SS.txt]
+set spine_clock_pins {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  lappend spine_clock_pins $pin
+}
+if {![llength $spine_clock_pins]} {
+  error "no spine register for the clock trim"
+}
+# Skew in ps and the latest spine register's clock pin
+proc tap_skew {pins bank} {
+  set taps [lsort -real [lmap name {u_bank0 u_bank1 u_bank2 u_bank3} {get_property [get_pins $name/clk] arrival_max_rise}]]
+  set latest ""
+  set high -1e9
+  set low 1e9
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $high} {
+      set high $arrival
+      set latest $pin
+    }
+    set low [expr {min($low, $arrival)}]
+  }
+  set highest [expr {max($high, [lindex $taps end] + [dict get $bank max])}]
+  set lowest [expr {min($low, [lindex $taps 0] + [dict get $bank min])}]
+  return [list [expr {$highest - $lowest}] $latest]
+}
+# The delay chain in front of the tap that clocks a register, nearest the tap first
+proc tap_chain {pin} {
+  set chain {}
+  set net [get_nets -of_objects $pin]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {![llength $driver]} break
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {[string match clk_delay_* $name] && ![string match clk_delay_gate* $name]} {
+      lappend chain $cell
+    } elseif {[llength $chain]} {
+      break
+    }
+    set input [get_pins -quiet -of_objects $cell -filter "direction==input"]
+    if {[llength $input] != 1} break
+    set net [get_nets -of_objects $input]
+  }
+  return $chain
+}
+lassign [tap_skew $spine_clock_pins $bank_ss] skew latest
+puts [format "TRIM before: skew %.1f ps at SS, latest %s" $skew [get_full_name $latest]]
+if {$skew > $trim_target} {
+  set chain [tap_chain $latest]
+  puts "TRIM chain of [llength $chain] delay buffers"
+  set setup_floor [expr {min(0.0, [worst_slack max])}]
+  foreach cell $chain {
+    set inst_name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    set twin [flavor_twin $master SL]
+    if {$twin eq ""} continue
+    replace_cell $cell $twin
+    set setup [worst_slack max]
+    set hold [worst_slack min]
+    if {$setup < $setup_floor || $hold < $hold_floor} {
+      replace_cell $cell $master
+      puts [format "TRIM %s back to %s: setup %.1f ps, hold %.1f ps" $inst_name $master $setup $hold]
+      break
+    }
+    dict set objects $inst_name $cell
+    if {![dict exists $swapped $inst_name]} {
+      dict set swapped $inst_name $master
+    }
+    lassign [tap_skew $spine_clock_pins $bank_ss] skew latest
+    puts [format "TRIM %s to %s: skew %.1f ps, setup %.1f ps, hold %.1f ps" $inst_name $twin $skew $setup $hold]
+    if {$skew <= $trim_target} break
+  }
+}
+lassign [tap_skew $spine_clock_pins $bank_ss] skew latest
+puts [format "TRIM after: skew %.1f ps at SS, latest %s" $skew [get_full_name $latest]]
+
 set list [open $build/6_swap_cells.txt w]
 dict for {inst_name master} $swapped {
   puts $list "$inst_name $master [[[sta::sta_to_db_inst [dict get $objects $inst_name]] getMaster] getName]"
