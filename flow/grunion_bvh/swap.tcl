@@ -132,6 +132,91 @@ proc setup_slack {cell} {
 
 set swapped [dict create]
 set objects [dict create]
+
+# CLOCK TRIM
+# The clock tree stage balances the taken flags' tap TAKEN_SKEW after the response group on placement estimates. In
+# run top-86 they came 41 ps after it on extraction: 485.8 ps at SS, the latest register of the tap report (skew
+# 102.2 ps against 100 ps), and 52.8 ps after the mean arrival of the port registers, where sign-off allows 5% of the
+# period (47.2 ps). The buffers of the delay chain in front of their tap therefore take their SLVT masters, one at a
+# time from the tap backwards, like the swaps above (same footprint, wires unchanged), until the flags stand at most
+# TAKEN_SKEW after the response group and the tap report's skew at SS is within trim_target, or no longer set by a
+# taken flag. The trim comes before the threshold swap, which then takes the ready paths into the flags: in the first
+# trial of the trim after the swap (top-87 of the same routed database) those paths kept the RVT gates that repair
+# had left them, and flat timing missed them by 8.0 ps. A trim swap that brings hold below trim_hold_floor is taken
+# back and ends the trim.
+source $::env(PROJECT_ROOT)/flow/grunion_bvh/htree.tcl
+set trim_target 95.0
+set taken_skew [expr {[info exists ::env(TAKEN_SKEW)] ? $::env(TAKEN_SKEW) : 20.0}]
+set bank_ss [read_bank_insertion $build/bank_insertion_SS.txt]
+set spine_clock_pins {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  lappend spine_clock_pins $pin
+}
+# Skew in ps at SS and the latest register's clock pin, as the tap report counts them
+proc tap_skew {pins bank} {
+  set taps [lsort -real [lmap name {u_bank0 u_bank1 u_bank2 u_bank3} {get_property [get_pins $name/clk] arrival_max_rise}]]
+  set latest ""
+  set high -1e9
+  set low 1e9
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $high} {
+      set high $arrival
+      set latest [get_full_name $pin]
+    }
+    set low [expr {min($low, $arrival)}]
+  }
+  set highest [expr {max($high, [lindex $taps end] + [dict get $bank max])}]
+  set lowest [expr {min($low, [lindex $taps 0] + [dict get $bank min])}]
+  return [list [expr {$highest - $lowest}] $latest]
+}
+proc tap_mean {block name} {
+  set tap [$block findInst $name]
+  if {$tap eq "NULL"} {
+    error "no tap $name for the clock trim"
+  }
+  return [lindex [arrival_stats [clock_sinks [[$tap findITerm Y] getNet]]] 1]
+}
+set chain {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_delay_response_taken_(\d+)$} [$inst getName] -> index]} {
+    lappend chain [list $index [$inst getName]]
+  }
+}
+set chain [lmap entry [lsort -integer -decreasing -index 0 $chain] {lindex $entry 1}]
+if {![llength $chain]} {
+  error "the taken flags' tap has no delay chain to trim"
+}
+set trim_hold_floor [expr {min($hold_before, 5.0)}]
+set trimmed 0
+foreach name [concat $chain [list ""]] {
+  lassign [tap_skew $spine_clock_pins $bank_ss] skew latest
+  set offset [expr {[tap_mean $block clk_tap_response_taken] - [tap_mean $block clk_tap_response]}]
+  puts [format "TRIM %d buffers: taken flags %.1f ps after the response group, skew %.1f ps at SS, latest %s" \
+    $trimmed $offset $skew $latest]
+  if {$offset <= $taken_skew && ($skew <= $trim_target || ![string match *taken_select* $latest])} break
+  if {$name eq ""} break
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  set twin [flavor_twin $master SL]
+  if {$twin eq ""} continue
+  replace_cell $cell $twin
+  set setup [worst_slack max]
+  set hold [worst_slack min]
+  if {$hold < $trim_hold_floor} {
+    replace_cell $cell $master
+    puts [format "TRIM %s back to %s: setup %.1f ps, hold %.1f ps" $name $master $setup $hold]
+    break
+  }
+  dict set objects $name $cell
+  if {![dict exists $swapped $name]} {
+    dict set swapped $name $master
+  }
+  incr trimmed
+  puts [format "TRIM %s to %s: setup %.1f ps, hold %.1f ps" $name $twin $setup $hold]
+}
+
 for {set round 1} {$round <= $rounds} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $setup_target]
@@ -244,88 +329,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   puts [format "SWAP hold round %d: %d paths under %.1f ps, %d cells to RVT, setup %.1f ps, hold %.1f ps" \
     $round [llength $paths] $hold_target [llength $chosen] [worst_slack max] [worst_slack min]]
-}
-
-# CLOCK TRIM
-# The clock tree stage balances the taken flags' tap TAKEN_SKEW after the response group on placement estimates. In
-# run top-86 they came 37 ps after it on extraction: 485.8 ps at SS, the latest register of the tap report (skew
-# 102.2 ps against 100 ps), and 52.8 ps after the mean arrival of the port registers, where sign-off allows 5% of the
-# period (47.2 ps). The buffers of the delay chain in front of their tap therefore take their SLVT masters, one at a
-# time from the tap backwards, like the swaps above (same footprint, wires unchanged), until the flags stand at most
-# TAKEN_SKEW after the response group and the tap report's skew at SS is within trim_target, or no longer set by a
-# taken flag. A swap that brings setup at SS below the lower of 0 and the slack before the trim, or hold below
-# hold_floor, is taken back and ends the trim.
-source $::env(PROJECT_ROOT)/flow/grunion_bvh/htree.tcl
-set trim_target 95.0
-set taken_skew [expr {[info exists ::env(TAKEN_SKEW)] ? $::env(TAKEN_SKEW) : 20.0}]
-set bank_ss [read_bank_insertion $build/bank_insertion_SS.txt]
-set spine_clock_pins {}
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
-  lappend spine_clock_pins $pin
-}
-# Skew in ps at SS and the latest register's clock pin, as the tap report counts them
-proc tap_skew {pins bank} {
-  set taps [lsort -real [lmap name {u_bank0 u_bank1 u_bank2 u_bank3} {get_property [get_pins $name/clk] arrival_max_rise}]]
-  set latest ""
-  set high -1e9
-  set low 1e9
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival > $high} {
-      set high $arrival
-      set latest [get_full_name $pin]
-    }
-    set low [expr {min($low, $arrival)}]
-  }
-  set highest [expr {max($high, [lindex $taps end] + [dict get $bank max])}]
-  set lowest [expr {min($low, [lindex $taps 0] + [dict get $bank min])}]
-  return [list [expr {$highest - $lowest}] $latest]
-}
-proc tap_mean {block name} {
-  set tap [$block findInst $name]
-  if {$tap eq "NULL"} {
-    error "no tap $name for the clock trim"
-  }
-  return [lindex [arrival_stats [clock_sinks [[$tap findITerm Y] getNet]]] 1]
-}
-set chain {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clk_delay_response_taken_(\d+)$} [$inst getName] -> index]} {
-    lappend chain [list $index [$inst getName]]
-  }
-}
-set chain [lmap entry [lsort -integer -decreasing -index 0 $chain] {lindex $entry 1}]
-if {![llength $chain]} {
-  error "the taken flags' tap has no delay chain to trim"
-}
-set setup_floor [expr {min(0.0, [worst_slack max])}]
-set trimmed 0
-foreach name [concat $chain [list ""]] {
-  lassign [tap_skew $spine_clock_pins $bank_ss] skew latest
-  set offset [expr {[tap_mean $block clk_tap_response_taken] - [tap_mean $block clk_tap_response]}]
-  puts [format "TRIM %d buffers: taken flags %.1f ps after the response group, skew %.1f ps at SS, latest %s" \
-    $trimmed $offset $skew $latest]
-  if {$offset <= $taken_skew && ($skew <= $trim_target || ![string match *taken_select* $latest])} break
-  if {$name eq ""} break
-  set cell [get_cells $name]
-  set master [get_property $cell ref_name]
-  set twin [flavor_twin $master SL]
-  if {$twin eq ""} continue
-  replace_cell $cell $twin
-  set setup [worst_slack max]
-  set hold [worst_slack min]
-  if {$setup < $setup_floor || $hold < $hold_floor} {
-    replace_cell $cell $master
-    puts [format "TRIM %s back to %s: setup %.1f ps, hold %.1f ps" $name $master $setup $hold]
-    break
-  }
-  dict set objects $name $cell
-  if {![dict exists $swapped $name]} {
-    dict set swapped $name $master
-  }
-  incr trimmed
-  puts [format "TRIM %s to %s: setup %.1f ps, hold %.1f ps" $name $twin $setup $hold]
 }
 
 set list [open $build/6_swap_cells.txt w]
