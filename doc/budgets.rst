@@ -188,7 +188,7 @@ reports, so they are not measured again:
 The south copies' fill pins are farthest from the fill register in the head, and the north copies' responses run
 about 200 um down the spine to the foot, which is why those copies set the figures.
 
-The sign-off of run top-80 times the routed and extracted top with each copy as its Liberty view
+The sign-off of run top-88 times the routed and extracted top with each copy as its Liberty view
 (``build/bvh_bank/views``). Its worst slack at the partition pins, over all four copies, is the margin left on each
 budget, in ps:
 
@@ -201,37 +201,37 @@ budget, in ps:
      - Setup at FF
      - Hold at FF
    * - Command
-     - 475.1
-     - 112.0
-     - 680.0
-     - 46.5
+     - 479.4
+     - 111.1
+     - 682.7
+     - 47.5
    * - Fill
-     - 384.4
-     - 114.2
-     - 611.2
-     - 44.5
+     - 378.3
+     - 115.9
+     - 602.8
+     - 47.2
    * - Response
-     - 331.8
-     - 151.1
-     - 576.8
-     - 78.4
+     - 333.6
+     - 152.9
+     - 575.4
+     - 77.6
    * - Reset
-     - 183.0
-     - 198.7
-     - 462.9
-     - 94.1
+     - 304.3
+     - 165.1
+     - 513.5
+     - 77.9
    * - Scan in
-     - 198.1
-     - 82.9
-     - 343.4
-     - 49.0
+     - 199.2
+     - 79.6
+     - 348.9
+     - 45.9
    * - Scan out
-     - 175.5
-     - 154.3
-     - 337.1
-     - 88.3
+     - 177.3
+     - 157.6
+     - 339.2
+     - 90.2
 
-The reset's setup margin comes from ``bank_reset[0]`` to ``u_bank3`` (top-74: 150.0 ps, top-61: 242.8 ps). ``scan_en`` and
+The reset's setup margin comes from ``bank_reset[0]`` to ``u_bank3`` (top-80: 183.0 ps, top-74: 150.0 ps, top-61: 242.8 ps). ``scan_en`` and
 ``test_mode`` are held constant at the top in both modes, so their budgets are checked only in the partition's own
 run.
 

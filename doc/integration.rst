@@ -7,12 +7,13 @@ APB master. These notes give what a chip team needs to place and connect it. The
 specified in the note Interface, and the partition's port budgets in the note Partition budgets.
 
 The block is not signed off. Release 1.0 is commit 17ebf6b, built by its release run (``make release`` on a clean
-checkout; runs bank-29, top-74, flat-11 and handoff-02). The latest full run is top-80 (``make -k signoff`` on a
-clone of 6833361, with the partition as bank-31), whose figures this note gives where it names no other run.
-Every check of the partition passes, and its verdict is open on the die-area goal alone. In the top's sign-off,
-setup and hold are met at every corner and routing, DRC and LVS are clean; it stays open on the clock slew at TT
-behind the small clock gates, the slew of corridor spans, the IR drop at the partitions' lumped terminals and the
-die-area goal. Where a figure below names an earlier
+checkout; runs bank-29, top-74, flat-11 and handoff-02). The latest full run is top-88 (``make -k`` of the sign-off targets on a
+clone of 2ae5c78 from the routed database of top-86, commit 7cc8fb9, with the partition as bank-31), whose figures
+this note gives where it names no other run.
+Every check of the partition passes, and its verdict is open on the die-area goal alone. In the top's sign-off
+(SIGNOFF OPEN), setup and hold are met at every corner, the clock checks pass and DRC is clean; it stays open on
+three router shorts among the response select's multiplexers (routing and LVS), the slew of corridor spans, the IR
+drop at the partitions' lumped terminals and the die-area goal. Where a figure below names an earlier
 run, it has not been measured again. Figures at the top rest on the partition's views and on the SRAM's
 typical-only view, so every top figure below is an estimate.
 
@@ -189,7 +190,7 @@ The port budgets (613 ps outside for the traversal ports, 425 ps for fill and mi
 mean clock arrival at the block's registers, after the ``clk`` or ``pclk`` pin. The clock at the traversal units'
 and the L1's own port flops must therefore arrive at the block's clock pin arrival plus this mean. The mean is the
 midpoint of the early and late arrival, and the figures are the reference registers' arrivals in the sign-off of
-top-80 on extraction:
+top-88 on extraction:
 
 .. list-table::
    :header-rows: 1
@@ -199,25 +200,26 @@ top-80 on extraction:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 403.8
-     - 309.8
-     - 256.4
+     - 401.7
+     - 307.1
+     - 253.7
    * - ``pclk``
-     - 90.5
-     - 65.5
-     - 52.0
+     - 85.1
+     - 62.0
+     - 49.3
 
-Sign-off holds every port register within 5% of the period (47.2 ps) of the mean, and this passes in top-80 with
-the response registers clocked 30 ps after the spine's target (at 60 ps, in top-71, they stood up to 55.7 ps after
+Sign-off holds every port register within 5% of the period (47.2 ps) of the mean, and this passes in top-88 (31.6 ps)
+with the response registers clocked 30 ps after the spine's target and their taken flags 20 ps after those (in
+top-86 the flags came 41 ps after the response registers on extraction and stood 52.8 ps after the mean) (at 60 ps, in top-71, they stood up to 55.7 ps after
 the mean and the item failed; Specification, section Clock plan). The tap report on the extracted top
 (``build/grunion_bvh/reports/6_taps.rpt``) gives the same tree on the late edge, with the 5% derate: the mean over
-the spine's 6,903 flops is 433.4 ps at SS and 274.6 ps at FF, and the taps at the partitions' clock pins are at 186.1
-to 195.4 ps and 123.8 to 131.3 ps (top-80).
+the spine's 6,903 flops is 431.1 ps at SS and 271.7 ps at FF, and the taps at the partitions' clock pins are at 186.4
+to 193.7 ps and 123.9 to 129.9 ps (top-88).
 
 A mismatch between the chip's arrival at a unit's flops and this mean moves the unit's edge against the budget
 picosecond for picosecond. A unit clock that arrives early by some time takes that time from setup at the block's
 outputs and from hold at the block's inputs, and a late one takes it from setup at the inputs and hold at the
-outputs. The slack at the block's ports in the sign-off of top-80 (``scripts/port_slack.py`` on its timing facts)
+outputs. The slack at the block's ports in the sign-off of top-88 (``scripts/port_slack.py`` on its timing facts)
 sets the tolerance that is left today:
 
 .. list-table::
@@ -231,30 +233,30 @@ sets the tolerance that is left today:
      - Early, SS / FF
      - Late, SS / FF
    * - Traversal
-     - 9.3 / 115.5
-     - 25.3 / 8.5
-     - 9.9 / 144.0
-     - 120.4 / 62.4
-     - 9.9 / 8.5
-     - 9.3 / 62.4
+     - 7.0 / 109.9
+     - 35.1 / 16.0
+     - 11.6 / 143.7
+     - 119.1 / 56.6
+     - 11.6 / 16.0
+     - 7.0 / 56.6
    * - Fill and miss
-     - 15.4 / 205.2
-     - 30.8 / 14.4
-     - 222.4 / 354.2
-     - 127.6 / 59.7
-     - 30.8 / 14.4
-     - 15.4 / 59.7
+     - 19.9 / 209.7
+     - 29.5 / 14.4
+     - 222.0 / 350.5
+     - 130.1 / 60.9
+     - 29.5 / 14.4
+     - 19.9 / 60.9
    * - APB
-     - 1,982.4 / 2,213.0
-     - 50.8 / 20.4
-     - 2,232.4 / 2,342.2
-     - 135.2 / 64.9
-     - 50.8 / 20.4
-     - 135.2 / 64.9
+     - 1,989.9 / 2,209.9
+     - 53.8 / 22.0
+     - 2,230.5 / 2,346.6
+     - 138.9 / 67.1
+     - 53.8 / 22.0
+     - 138.9 / 67.1
 
 Slack is in ps. The worst traversal input is ``tu0_rsp_ready``, the worst traversal output at SS is
-``tu1_rsp_node[702]``, and the worst fill input is ``fill_valid``. At SS the traversal units' clock has 9.9 ps of
-tolerance early and 9.3 ps late.
+``tu1_rsp_node[687]``, and the worst fill input is ``fill_valid``. At SS the traversal units' clock has 11.6 ps of
+tolerance early and 7.0 ps late.
 
 Resets
 ------
@@ -343,13 +345,18 @@ Sign-off
      - SIGNOFF OPEN
      - only the die-area goal, which stands in the pending list; every figure equal to bank-29's
    * - ``grunion_bvh``
+     - top-88
+     - SIGNOFF OPEN
+     - every failing item on the pending list: routing and LVS (three M2 shorts among the select multiplexers), slew
+       (179 pins, corridor spans), IR drop (5.53%), the partition's verdict and the die-area goal; setup +7.0 ps at
+       SS, hold +4.0 ps, clock slew 45.1 ps at TT, port skew 31.6 ps, DRC clean; run with ``--record``, whose
+       figures stand in ``runs/signoff.csv``
+   * - ``grunion_bvh``
      - top-80
      - SIGNOFF FAIL
-     - clocks on the slew at TT behind the small clock gates (593 pins, 90.9 ps; listed as pending since), and
-       routing, LVS and slack on pending rows of top-76b under which nothing failed any more (removed since); open:
-       slew (168 pins, corridor spans), IR drop (5.53%), the partition's verdict and the die-area goal; setup
-       +9.3 ps at SS, hold +5.0 ps, routing, DRC and LVS clean; run with ``--record``, whose figures stand in
-       ``runs/signoff.csv``
+     - clocks on the slew at TT behind the small clock gates (593 pins, 90.9 ps), and routing, LVS and slack on
+       pending rows of top-76b under which nothing failed any more; setup +9.3 ps at SS, hold +5.0 ps, routing, DRC
+       and LVS clean
    * - ``bvh_bank``
      - bank-29 (release 1.0)
      - SIGNOFF OPEN; under the release bars SIGNOFF FAIL, on the
@@ -512,12 +519,14 @@ counted.
 What is open
 ------------
 
-- The clock slew at TT behind the clock gates with at most 24 registers (593 pins over 60 ps, top-80); the clock
-  tree stage now moves each such gate to the centre of its registers with one BUFx12 beside it, not yet judged on
-  a routed run.
-- The slew of the corridor spans (168 pins over 320 ps, top-80).
-- The top IR drop at the partitions' lumped terminals (5.14% VDD and 5.53% VSS, top-80 as in top-74), with each partition's
-  current spread over its supply straps not modelled; the worst spine cell drops 2.12% (top-69).
+- Three M2 shorts between signal nets among the response select's multiplexers, left by the router (top-86, the
+  routed database of top-88); top-80 routed clean with the same floorplan.
+- Flat timing misses setup at SS by 1.3 ps on ``tu0_rsp_ready`` to ``u_rsp_port0/rsp_valid`` (flat-18), a path
+  through a hold buffer, which sign-off reads as met.
+- The slew of the corridor spans (179 pins over 320 ps, top-88).
+- The top IR drop at the partitions' lumped terminals (5.14% VDD and 5.53% VSS, top-88 as in top-74), with each partition's
+  current spread over its supply straps not modelled; away from the terminals the worst cell drops 2.98% on VDD
+  (top-85), at the spine's west edge beside the foot end of the corridor over ``u_bank2``.
 - The partition's 54% utilization (46.4% built) and the die area that follows from it.
 - The SRAM's layout and its slow and fast timing, the via resistance in the handed-off parasitics, and a LEF and
   Liberty view of the whole block.

@@ -17,16 +17,16 @@ bvh_bank,wire_length_um,154403
 grunion_bvh,bench_hit_latency_cycles,8
 grunion_bvh,bench_hit_nodes_per_cycle,1.747
 grunion_bvh,bench_hit_nodes_per_cycle_fill,1.661
-grunion_bvh,cell_area_um2,7753.19
+grunion_bvh,cell_area_um2,7749.2
 grunion_bvh,core_area_um2,113024
 grunion_bvh,die_area_um2,116470
 grunion_bvh,excepted_endpoints,541
 grunion_bvh,exceptions,17
-grunion_bvh,hold_slack_ns,0.004995
+grunion_bvh,hold_slack_ns,0.003992
 grunion_bvh,max_delays_ns,0.943
 grunion_bvh,period_ns,0.943
-grunion_bvh,power_mw,164.311
-grunion_bvh,setup_slack_ns,0.009254
+grunion_bvh,power_mw,164.332
+grunion_bvh,setup_slack_ns,0.00704
 grunion_bvh,synth_cells,36875
 grunion_bvh,timed_endpoints,32876
-grunion_bvh,wire_length_um,1.11065e+06
+grunion_bvh,wire_length_um,1.11294e+06

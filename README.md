@@ -6,7 +6,7 @@ in four bank partitions of five 256x128 SRAMs, and answers two traversal units w
 miss. The partition `bvh_bank` is hardened once and placed four times, in mirrored pairs around a central spine
 that holds the request and response crossbar, the residency tables, the refill controller and the APB registers.
 
-![Routed top level (run top-80)](runs/grunion_bvh_route_top80.png)
+![Routed top level (run top-86, the routed database of top-88)](runs/grunion_bvh_route_top86.png)
 
 The design is **not signed off**. Release 1.0 is commit 17ebf6b (tag `release-1.0`). Its release run, `make release`
 on a clean clone of that commit, rebuilt both levels from the committed files, ran `signoff run` on each, the tap
@@ -32,23 +32,29 @@ on two scan shift paths. Its swap stage dropped the router's patches from the da
 stage was fixed and run again with a hold step (run top-76b, see the record
 runs/grunion_bvh_26_full_run_top76.rst). The RTL is frozen at commit ee12ca9.
 
-Run top-80 (`make -k signoff` on a clone of 6833361, the partition and the top's stages up to scan kept by content
-from top-76b) added two more changes: each bit of the response registers takes the ready select in one AOI22 from
-both polarities of the tree, and each clock gate with at most 24 registers drove them without a tree
-(runs/grunion_bvh_27_full_run_top80.rst). In its sign-off, setup at SS is met (+9.3 ps, ready inputs +9.3 ps, node
-outputs +9.9 ps), hold is met (+5.0 ps at FF), routing, DRC and LVS are clean, the tap report's skew is 89.5 ps at
-SS, flat timing passes (flat-14), and every own check passes but the partition's utilization. Its verdict is SIGNOFF
-FAIL with 21 groups passed: routing, LVS and slack failed only on pending rows that no longer failed, now removed,
-and clocks on a new miss, the clock slew at TT behind the directly driven gates (593 pins, up to 90.9 ps). The
-clock tree stage now moves each such gate to the centre of its registers with one BUFx12 beside it; no routed run
-has judged that yet. Judged again with the new pending list (top-80j), the top reads SIGNOFF OPEN with 25 groups
-passed. Still open: the clock slew at TT, the corridor landings' slew, the IR drop at the partitions' lumped
-terminals and the die-area goals.
+Run top-80 (`make -k signoff` on a clone of 6833361) added two more changes: each bit of the response registers
+takes the ready select in one AOI22 from both polarities of the tree, and each clock gate with at most 24 registers
+drove them without a tree (runs/grunion_bvh_27_full_run_top80.rst). Its sign-off met setup (+9.3 ps), hold, routing,
+DRC, LVS and the tap skew (89.5 ps), but missed the clock slew at TT behind those gates (593 pins, up to 90.9 ps).
+
+Runs top-85 to top-88 took the clock tree further (runs/grunion_bvh_28_full_run_top85.rst and
+runs/grunion_bvh_29_full_run_top86.rst). Top-85 moved each small gate to the centre of its registers with one
+BUFx12 beside it, which met the clock slew at TT (48.1 ps), but left an M2 short at the select tree's root, a tap
+skew of 113.0 ps behind the command gate's tree and flat timing 8.1 ps short on the ready path to the taken flags.
+Top-86 put the select trees' roots beside their taps, drove the gates of 25 to 48 registers through two buffers and
+gave the taken flags a tap 20 ps after the response group. Top-88 took top-86's routed database through a clock trim
+at the swap stage, which brings the taken flags back to that offset on extraction (they had come 41 ps after the
+response group, over the port skew limit). In the sign-off of top-88 setup (+7.0 ps at SS) and hold (+4.0 ps at FF) are met at every
+corner, the clock checks pass (clock slew 45.1 ps at TT, port skew within 47.2 ps), DRC is clean, and the tap report
+reads 95.4 ps of skew at SS. Its verdict is SIGNOFF OPEN with 23 groups passed, every failing item on the pending list. The router left three M2 shorts between signal nets of the
+select multiplexers (routing and LVS, listed as pending), flat timing misses by 1.3 ps on the ready path to
+`rsp_valid` through a hold buffer (flat-18), and the corridor landings' slew, the IR drop and the die-area goals stay
+open.
 
 ## Targets and results
 
-Figures marked release come from the release run of 17ebf6b, those of top-76 from the full run of de54954, and
-those of top-80 from the run of 6833361.
+Figures marked release come from the release run of 17ebf6b, those of top-80 from the run of 6833361, and those
+of top-88 from the run of 2ae5c78 on the routed database of top-86 (7cc8fb9).
 
 | Target | Specification | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
@@ -65,20 +71,21 @@ those of top-80 from the run of 6833361.
 | Partition DRC, LVS, routing, equivalence, gate simulation | clean | clean | bank-29 (release) | met |
 | Partition hold buffers | under 10% of cell area | 7.1% (1,036 cells, 83.7 um2) | own check, release run | met |
 | Partition utilization | 54% | 46.4%; three arrangements at 54% overflow global route | bank-22; bank-23, bank-25, bank-26 | open, pending |
-| Top setup at SS, global route | 0 | +0.2 ps, TNS 0 (top-76: -6.5 ps; release 1.0: -57.4 ps, TNS -50,911 ps) | top-80, 6833361 | met, estimate |
-| Top setup at SS, routed | 0 | +9.3 ps (top-76b: -10.9 ps on 54 ready inputs; release 1.0: -64.9 ps on 1,826 endpoints) | `signoff run`, top-80, 6833361 | met, estimate |
-| Top hold at SS and FF, routed | 0 | +5.0 ps (top-76b: +3.7 ps at FF) | `signoff run`, top-80 | met, estimate |
-| Top slew | 320 ps at most | 168 pins over, 561.2 ps at the worst corridor landing buffer (top-76b: 167, 548.7 ps) | `signoff run`, top-80 | open, pending, estimate |
-| Top clock slew at TT | 60 ps at most | 593 of 6,991 clock pins over, 90.9 ps, behind the gates that drove their registers directly (top-76b and release 1.0: met) | `signoff run`, top-80 | open, pending, estimate |
-| Traversal ready inside the block | 613 ps outside | input setup +9.3 ps at SS, node outputs +9.9 ps (top-76b: -10.9 ps; release 1.0: -64.9 ps) | `signoff run`, top-80 | met, estimate |
-| Top global route | no overflow | 0 | top-74 (release), top-76, top-80 | met |
-| Top detailed route, DRC, LVS | clean | routing, DRC and LVS clean in sign-off; the router's last pass left two metal spacing markers that sign-off does not find (top-76b: 2 M2 shorts) | `signoff run`, top-80 | met |
-| Top hold buffers | under 10% of cell area | 2.5% (2,699 cells, 196.8 um2) | own check, top-80 | met |
+| Top setup at SS, global route | 0 | +0.2 ps, TNS 0 (top-80: +0.2 ps; release 1.0: -57.4 ps, TNS -50,911 ps) | top-86, 7cc8fb9 | met, estimate |
+| Top setup at SS, routed | 0 | +7.0 ps (top-80: +9.3 ps; release 1.0: -64.9 ps on 1,826 endpoints) | `signoff run`, top-88, 2ae5c78 | met, estimate |
+| Top hold at SS and FF, routed | 0 | +4.0 ps at FF (top-80: +5.0 ps) | `signoff run`, top-88 | met, estimate |
+| Top slew | 320 ps at most | 179 pins over, 538.9 ps at the worst corridor landing buffer (top-80: 168, 561.2 ps) | `signoff run`, top-88 | open, pending, estimate |
+| Top clock slew at TT | 60 ps at most | 45.1 ps (top-85: 48.1 ps; top-80: 593 pins over, 90.9 ps) | `signoff run`, top-88 | met, estimate |
+| Port skew at SS | 47.2 ps at most | 31.6 ps (top-86: 52.8 ps, before the clock trim) | `signoff run`, top-88 | met, estimate |
+| Traversal ready inside the block | 613 ps outside | input setup +7.0 ps at SS, node outputs +11.6 ps (top-80: +9.3 and +9.9 ps; release 1.0: -64.9 ps) | `signoff run`, top-88 | met, estimate |
+| Top global route | no overflow | 0 | top-74 (release), top-80, top-85, top-86 | met |
+| Top detailed route, DRC, LVS | clean | DRC clean; three M2 shorts between signal nets of the select multiplexers after 16 passes, found by routing and LVS (top-85: one M2 short at the select tree's root; top-80: clean) | `signoff run`, top-88 (route of top-86) | open, pending |
+| Top hold buffers | under 10% of cell area | 2.3% (2,496 cells, 182.0 um2) | own check, top-88 | met |
 | Top die area | 103,245 um2 at most (goal) | 116,470 um2 | top-61 to top-74 | open, pending |
-| Tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | spread 9.4 ps, insertion 473.5 ps and skew 89.5 ps at SS, 7.5, 301.2 and 63.3 ps at FF (top-76: skew 104.6 ps at SS; release 1.0: 96.8 ps) | tap report of top-80 | met, estimate |
-| Flat timing across both levels | closed | SS func +0.2 ps; hold +6.8 ps at SS and +4.8 ps at FF; every crossing met at both corners (flat-13: -15.4 ps; release 1.0: -75.7 ps) | flat-14 | met, estimate |
-| Top IR drop | 2.5% | 5.14% VDD, 5.53% VSS at a partition's lumped terminal (equal since top-70); 2.12% VDD at the worst spine cell (top-69) | `signoff run`, top-74 (release) | open, pending, estimate |
-| SLVT share of cells | 35% at most | 21.2% partition, 18.8% top after the swap (top-76: 23.1%; release 1.0: 19.6%) | top-80 (6_final.rpt), release run | met |
+| Tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | spread 7.3 ps, insertion 479.0 ps and skew 95.4 ps at SS, 6.0, 306.2 and 68.2 ps at FF (top-86: skew 102.2 ps; top-85: 113.0 ps; top-80: 89.5 ps) | tap report of top-88 | met, estimate |
+| Flat timing across both levels | closed | SS func -1.3 ps on tu0_rsp_ready to rsp_valid through a hold buffer; hold +6.8 ps at SS and +4.0 ps at FF (flat-14 of top-80: +0.2 ps) | flat-18 | open, estimate |
+| Top IR drop | 2.5% | 5.14% VDD, 5.53% VSS at a partition's lumped terminal (equal since top-70); 2.98% VDD and 2.09% VSS at the worst cell (top-85) | `signoff run`, top-88 | open, pending, estimate |
+| SLVT share of cells | 35% at most | 21.2% partition, 19.7% top after the swap (top-80: 18.8%; release 1.0: 19.6%) | top-88 (6_final.rpt), release run | met |
 | Cells in all | about 89,000 planned | 57,847 at RTL freeze | top-53 synthesis | below plan |
 
 Figures at the top rest on the partition's views and on the SRAM's typical-only view, and are estimates. The
@@ -95,39 +102,41 @@ Closed:
 - The partition: floorplan, grid, scan chains, clock tree, routing, GDS and views. Every check of its `signoff run`
   passes (runs bank-24, bank-27 and bank-29); the die-area goal is open with its utilization, below.
 - The top from synthesis through the H-tree, global and detailed routing, fill, extraction and the GDS, clean in
-  routing, DRC and LVS (runs top-74 and top-80). Equivalence, the RTL match, bench, gate simulation, crossings,
+  routing, DRC and LVS in runs top-74 and top-80. Equivalence, the RTL match, bench, gate simulation, crossings,
   constraints, hold, power, the grid and the mutants pass.
-- Setup and hold of the top at every corner in sign-off (top-80: +9.3 ps setup at SS, +5.0 ps hold), with the
-  traversal ready inputs and the node outputs met, and in flat timing across both levels (flat-14).
-- Port skew and the clock plan's skew: with the response registers 30 ps after the spine's target, sign-off's port
-  skew passes and the tap report gives 89.5 ps of skew at SS against 100 ps (top-80).
+- Setup and hold of the top at every corner in sign-off (top-88: +7.0 ps setup at SS, +4.0 ps hold), with the
+  traversal ready inputs and the node outputs met.
+- The clock checks of sign-off (clock slew 45.1 ps at TT, port skew 31.6 ps against 47.2 ps) and the clock plan's
+  skew in the tap report (95.4 ps at SS against 100 ps), all in top-88.
 - The tap report, flat timing on both extracted levels and the own checks (utilization, SLVT share, hold buffers,
-  channels and pin sides, scan shift, four-state, taps, flat timing). In top-80 every own check passes but the
-  partition's utilization, listed below.
+  channels and pin sides, scan shift, four-state, taps, flat timing). In top-88 every own check passes but the
+  partition's utilization and flat timing, listed below.
 - The hand-off views (`make handoff`, run handoff-02 from the release run's databases) and the integration notes.
 
 Open, listed in `signoff/pending` or in the runs table:
 
-- The clock slew at TT behind the small clock gates: 593 of 6,991 clock pins over 60 ps, up to 90.9 ps, in top-80,
-  where each gate with at most 24 registers drove them as an ICGx5 in SLVT from about 40 um away. The clock tree
-  stage now moves each such gate to the centre of its registers with one BUFx12 beside it. Trial top-84 took that
-  flow from top-80's placement to global route: every setup path met (+0.1 ps), hold +10.0 ps, no overflow, and
-  the worst register clock pin at 31.0 ps at TT on placement estimates. No routed run has judged it.
-- The corridor spans' landings: 168 pins over the 320 ps slew limit (top-80; 167 in top-76b, 173 in top-74). Each
+- Three M2 shorts between signal nets of both ports' select multiplexers in the response select (x 113 to 123 um,
+  y 64 to 88 um), left by the router in top-86 and so in top-88; sign-off's routing check and LVS find them, and they
+  stand in the pending list. Top-85 left one M2 short there at the select tree's root, which now stands beside its
+  tap, and top-76 two shorts among the same multiplexers; top-80 routed clean. The AO22 and AO221 cells there fill
+  the rows with pins. The ECO stage that would reroute the nets does not work at the top (below).
+- Flat timing (flat-18) misses setup at SS by 1.3 ps on `tu0_rsp_ready` to `u_rsp_port0/rsp_valid`, a path through
+  the hold buffer `hold1422` (34 ps), which sign-off reads as met; flat timing counts the port budget from the mean
+  arrival over the registers of both levels, about 8 ps later than sign-off's reference register.
+- The corridor spans' landings: 179 pins over the 320 ps slew limit (top-88; 168 in top-80, 173 in top-74). Each
   span runs about 210 um unbuffered and its wire sets the slew. A wider rule on M7 does not fit, because the
   technology LEF allows M7 widths of 0.032 um and then 0.16 um or more, which leaves at most about 145 such tracks
   across a 28 um corridor for its 240 spans.
 - The top's IR drop at the partitions' lumped terminals (5.14% VDD, 5.53% VSS, equal since top-70). A lumped
-  terminal leaves out how the current divides over the partition's M5 straps. The worst spine cell drops 2.12%
-  (top-69).
-- A spot of the response select, x 121 to 126 um, y 88 to 97 um, between the two supply stack columns at x 121.176
-  and 131.976 um, holds the router's last markers in top-76 (two M2 shorts left after 16 passes) and top-80 (two
-  metal spacing markers on M5 and M6 that sign-off does not find). The cells there fill 30 to 35% of the rows, so
-  the cause lies in the wires that cross there; it was not traced further.
-- The top's mutant draw meets its bar (26 of 30) only when one of the proofs that set mutants 11 and 18 aside
-  finishes within its CPU time. The four other survivors cannot change an output (note Verification). In the CI
-  run of 183b490, beside the partition's checks, placement and synthesis, neither finished and the draw read
-  25 of 30, so CI now runs the top's function checks alone, first. A clean clone of 00c4e97 then passed CI with
+  terminal leaves out how the current divides over the partition's M5 straps. Away from the terminals the worst
+  cell drops 2.98% on VDD and 2.09% on VSS (top-85; the README gave 2.12% from top-69 until then). The 57 cell
+  nodes over 2.5% all lie at the spine's west edge at x 90 to 110 um, y 40 to 50 um, beside the foot end of the
+  corridor over `u_bank2`, where the grid needs another feed.
+- The top's mutant draw met its bar with 27 of 30 in top-80, top-86 and top-88 and with 26 in top-85; it depends
+  on the proofs that set mutants aside finishing within their CPU time, and the survivors cannot change an output
+  (note Verification). In the CI run of 183b490, beside the partition's checks, placement and synthesis, the proofs
+  of mutants 11 and 18 did not finish and the draw read 25 of 30, so CI now runs the top's function checks alone,
+  first. A clean clone of 00c4e97 then passed CI with
   the machine loaded by a routing run.
 - The partition's 54% utilization and the die-area goals: three macro arrangements at 54% overflow global route.
 - The 14 asynchronously cleared synchronizer flops of the top are not scan flops, since no ASAP7 scan flop has an
@@ -144,7 +153,7 @@ each level and mode, and a manifest with each file's size and sha256. The note I
 gives the outline, pins, orientations, power, clock latency, resets and constraints for a chip team, and the note
 Partition budgets (`doc/budgets.rst`) the partition's port budgets. `make handoff` builds both levels first, so it
 also works from a clean checkout: in the clean clone of run top-76b it copied 20 files (771 MB) once both levels
-were built (handoff-03). In the make of top-80 it wrote 19 files (805 MB, handoff-04). The views of release 1.0 come from its release run (top-74 and bank-29, run handoff-02).
+were built (handoff-03). In the make of top-80 it wrote 19 files (805 MB, handoff-04), and in that of top-88 19 files (805.6 MB, handoff-07). The views of release 1.0 come from its release run (top-74 and bank-29, run handoff-02).
 
 ## Layout of the repository
 
