@@ -575,8 +575,8 @@ none unknown), the tap report at SS and FF and flat timing (flat-14).
 In the make of run top-88 (the swap stage on, from top-86's routed database), two own checks fail: the partition's
 utilization, as before, and flat timing (flat-18), which misses setup at SS by 1.3 ps on ``tu0_rsp_ready`` to
 ``u_rsp_port0/rsp_valid``, a path through the hold buffer ``hold1422`` (34 ps) that sign-off reads as met; flat
-timing counts the port budget from the mean arrival over the registers of both levels, which lies about 8 ps later
-than sign-off's reference register. The tap report passes at SS (95.4 ps of skew) and FF (68.2 ps). The SLVT share
+timing counts the port budget from the mean arrival over the registers of both levels, which lay 8.2 ps later
+than sign-off's reference register on the ready path of top-85. The tap report passes at SS (95.4 ps of skew) and FF (68.2 ps). The SLVT share
 (19.7% at the top), the hold buffers (2,496 counted by the logs, 2,377 at the clock tree and 119 at global route,
 and 2,496 in the database, 2.3% of the cell area), channels and pin sides, scan shift and four-state pass. In top-85
 and top-86 the tap report failed at SS (113.0 and 102.2 ps), and flat timing missed by 8.1 ps (flat-15) and 0.4 ps

@@ -122,7 +122,8 @@ Open, listed in `signoff/pending` or in the runs table:
   the rows with pins. The ECO stage that would reroute the nets does not work at the top (below).
 - Flat timing (flat-18) misses setup at SS by 1.3 ps on `tu0_rsp_ready` to `u_rsp_port0/rsp_valid`, a path through
   the hold buffer `hold1422` (34 ps), which sign-off reads as met; flat timing counts the port budget from the mean
-  arrival over the registers of both levels, about 8 ps later than sign-off's reference register.
+  arrival over the registers of both levels, 8.2 ps later than
+  sign-off's reference register on the ready path of top-85.
 - The corridor spans' landings: 179 pins over the 320 ps slew limit (top-88; 168 in top-80, 173 in top-74). Each
   span runs about 210 um unbuffered and its wire sets the slew. A wider rule on M7 does not fit, because the
   technology LEF allows M7 widths of 0.032 um and then 0.16 um or more, which leaves at most about 145 such tracks
