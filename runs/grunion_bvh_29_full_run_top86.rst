@@ -104,8 +104,11 @@ but the partition's utilization; the hold buffer check reads 2,496 cells in the 
 Next
 ----
 
-- The shorts: the select multiplexers of both ports fill the rows at the spine axis with AO22 and AO221 pins. Padding
-  those cells at placement, judged at global route, is the next step; it needs a run from placement (about 3 h).
+- The shorts: the select multiplexers of both ports sit at the spine axis. One site of padding on each side of their
+  3,148 AO22 and AO221 cells (trial top-89, placement only) moved almost nothing (legalized HPWL 998,780 um against
+  998,766 um), since they fill only 30 to 35% of the rows there, so the crowding lies in the wires that cross the
+  axis, not in the cells. Keeping the two ports' multiplexers apart, or guiding the crossing bits to their own
+  layers there, is the next step; it needs a run from placement (about 3 h).
 - Flat timing: the ready path to ``rsp_valid`` carries a hold buffer of 34 ps; its hold need comes from the input's
   early arrival, so the flat miss is to be read with the hold paths of that input.
 - The trim overshot its target by one buffer (16.5 ps for 20 ps), since each step is about 4 ps.

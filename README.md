@@ -118,8 +118,10 @@ Open, listed in `signoff/pending` or in the runs table:
 - Three M2 shorts between signal nets of both ports' select multiplexers in the response select (x 113 to 123 um,
   y 64 to 88 um), left by the router in top-86 and so in top-88; sign-off's routing check and LVS find them, and they
   stand in the pending list. Top-85 left one M2 short there at the select tree's root, which now stands beside its
-  tap, and top-76 two shorts among the same multiplexers; top-80 routed clean. The AO22 and AO221 cells there fill
-  the rows with pins. The ECO stage that would reroute the nets does not work at the top (below).
+  tap, and top-76 two shorts among the same multiplexers; top-80 routed clean. One site of padding around the
+  3,148 multiplexer cells moved almost nothing (trial top-89), since they fill only 30 to 35% of the rows there, so
+  the crowding lies in the wires that cross the axis. The ECO stage that would reroute the nets does not work at the
+  top (below).
 - Flat timing (flat-18) misses setup at SS by 1.3 ps on `tu0_rsp_ready` to `u_rsp_port0/rsp_valid`, a path through
   the hold buffer `hold1422` (34 ps), which sign-off reads as met; flat timing counts the port budget from the mean
   arrival over the registers of both levels, 8.2 ps later than
