@@ -113,4 +113,8 @@ Next
   early arrival, so the flat miss is to be read with the hold paths of that input.
 - The trim overshot its target by one buffer (16.5 ps for 20 ps), since each step is about 4 ps.
 
+The stages of top-88 ran on three clones (placement from top-80's, the clock tree to the route from 7cc8fb9, the swap
+stage on from 2ae5c78). Their scripts equal those of later commits, stage by stage, so ``make signoff`` on a clean
+clone should rebuild the same databases at the same thread counts; no clean-clone run has checked that yet.
+
 Pictures: ``grunion_bvh_route_top86.png`` (routed) and ``grunion_bvh_global_route_top86.png`` (global route).
