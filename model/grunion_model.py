@@ -295,6 +295,7 @@ class Store:
         self.replays = 0
         self.owed_beats = 0
         self.lookup_stall = [None, None]
+        self.claim_turn = 0
 
     # RESETS
 
@@ -464,8 +465,11 @@ class Store:
             if self.slots[plan[2]].state == RESIDENT and not self._exceeds_hold_limit(port, plan[2]):
                 hit_slots.add(plan[2])
 
+        # When the refill queue has room for one claim and the ports miss different treelets, the turn decides,
+        # and it passes to the port that waited.
         claimed = {}
-        for port in (0, 1):
+        order = (1, 0) if self.claim_turn else (0, 1)
+        for port in order:
             if plans[port] is None:
                 continue
             request, treelet, slot = plans[port]
@@ -517,6 +521,11 @@ class Store:
                     self.park[port].append(request)
             else:
                 self.lookup_stall[port] = outcome
+
+        first, second = order
+        if (plans[first] is not None and plans[second] is not None and plans[first][1] in claimed
+                and self.lookup_stall[second] == "refill queue full" and plans[second][1] != plans[first][1]):
+            self.claim_turn = second
 
     # ISSUE
 

@@ -263,15 +263,32 @@ module lookup (
   assign guard[1] = hit[0] && |(match[0] & victim);
 
   // CLAIM
-  // One claim a cycle. Port 0 goes first, and port 1 parks on its slot when both miss the same treelet.
+  // One claim a cycle. When both ports can claim different treelets, the turn decides: port 0 goes first
+  // unless the turn is port 1's, and the port that waits gets the turn for the next such meeting, so
+  // neither port can take the refill queue's room or the victim ahead of the other twice in a row. When
+  // both miss the same treelet, port 0 claims and port 1 parks on its slot, whatever the turn.
   wire join1;
-
   wire room;
+  wire [1:0] can_claim;               // the port's resources and the shared ones allow a claim
+  wire contest;                       // both can claim, and their treelets differ
+  reg  turn1;                         // port 1 goes first at the next contest
 
   assign room = claimed_valid ? refill_room_second : refill_room;
-  assign claim0 = claim_want[0] && claim_ready[0] && room;
-  assign claim1 = claim_want[1] && claim_ready[1] && room && !claim0;
-  assign join1 = claim_want[1] && claim_ready[1] && claim0 && same_treelet;
+  assign can_claim[0] = claim_want[0] && claim_ready[0] && room;
+  assign can_claim[1] = claim_want[1] && claim_ready[1] && room;
+  assign contest = can_claim[0] && can_claim[1] && !same_treelet;
+  assign claim0 = can_claim[0] && !(contest && turn1);
+  assign claim1 = can_claim[1] && (!can_claim[0] || (contest && turn1));
+  assign join1 = can_claim[1] && claim0 && same_treelet;
+
+  // The turn passes at every contest, to the port that waited.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      turn1 <= 1'b0;
+    end else if (contest) begin
+      turn1 <= !turn1;
+    end
+  end
 
   assign claim_valid = claim0 || claim1;
   assign claim_select = claim0 ? target[0] : target[1];

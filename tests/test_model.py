@@ -363,6 +363,25 @@ def test_claims_wait_for_room_in_the_refill_queue():
     assert sorted(cluster.line_log) == sorted(20 * t + j for t in treelets for j in range(20))
 
 
+def test_claims_take_turns_when_one_port_keeps_missing():
+    stream = list(range(200, 212))
+    image = scene(stream + [300], seed=23)
+    cluster = gm.Cluster(image)
+    expected = [[], []]
+
+    for n, treelet in enumerate(stream):
+        offer(cluster, expected, 0, (treelet << 5) | n, n, n % 8)
+    for _ in range(30):
+        cluster.step()
+    started = -(-len(cluster.line_log) // 20)
+    offer(cluster, expected, 1, (300 << 5) | 3, 99, 1)
+    assert cluster.run()
+
+    order = [line // 20 for line in cluster.line_log[::20]]
+    assert order.index(300) - started <= 5
+    check_responses(cluster, expected)
+
+
 @pytest.mark.parametrize("offset", range(-4, 5))
 def test_ray_arriving_around_completion_is_woken(offset):
     image = scene([60], seed=23)
