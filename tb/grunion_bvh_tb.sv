@@ -1268,7 +1268,7 @@ module grunion_bvh_tb;
       "latency":  return 20000.0;
       "misses":   return 80000.0;
       "race":     return 80000.0;
-      "pairs":    return 160000.0;
+      "pairs":    return 200000.0;
       "wake":     return 160000.0;
       "resets":   return 200000.0;
       "commands": return 80000.0;
@@ -1752,11 +1752,101 @@ module grunion_bvh_tb;
     end while (fetch_count(clear) != 0 || fetch_count(set) != 0);
   endtask
 
+  // CLAIMS IN TURN
+  // One port streams misses on 40 new treelets, so its claims keep the refill queue full. At cycle 30 the other port
+  // misses once, on a treelet of its own, with five more requests on it behind. That miss may wait for the four
+  // queued treelets and one more claim of the streaming port, so at most five other treelets start between its
+  // acceptance and its own first line request.
+  task automatic claim_turn_phase(input int stream, input int first_streamed, input int single, output int started,
+                                  output longint answered_at);
+    int          other;
+    int          mark;
+    int          position;
+    int          streamed_before;
+    int          single_before;
+    int          first_node;
+    longint      start;
+    longint      accepted_at;
+    logic [24:0] first_key;
+    string       what;
+    other = 1 - stream;
+    what = $sformatf("claim turn, port %0d streaming", stream);
+    set_l1(0, 100);
+    core_reset_pulse(RESET_NS);
+    cycles(12);
+
+    // 40 misses on the streaming port from cycle 0
+    mark = fetch_treelet.size();
+    streamed_before = accepted_total[stream];
+    single_before = accepted_total[other];
+    start = cycle + 1;
+    for (int i = 0; i < 40; i++) begin
+      send(stream, node_of(first_streamed + i, random_below(32)), 3'(random_below(8)));
+    end
+    cycles(30);
+
+    // one miss and five requests behind it from cycle 30
+    first_node = random_below(32);
+    for (int i = 0; i < 6; i++) begin
+      send(other, node_of(single, (first_node + i) % 32), 3'(random_below(8)));
+    end
+    cycles(2);
+
+    // the edge that ends cycle 30 takes the miss
+    accepted_at = last_accept_cycle[other];
+    if (accepted_total[other] != single_before + 1 || accepted_at != start + 31) begin
+      report_error($sformatf("bench: %s, the miss offered at cycle 30 was not accepted at once", what));
+    end
+    if (accepted_total[stream] - streamed_before >= 40) begin
+      report_error($sformatf("bench: %s, every streamed request was accepted before the miss", what));
+    end
+
+    // 41 treelets of 160 beats at one beat a cycle take 6,560 cycles of fill. The limit adds half of that for the
+    // line requests and the claims between treelets.
+    drain(10000, what);
+
+    position = -1;
+    for (int i = mark; i < fetch_treelet.size(); i++) begin
+      if (fetch_treelet[i] == single && position < 0) begin
+        position = i;
+      end
+    end
+    started = 0;
+    for (int i = mark; i < position; i++) begin
+      if (fetch_cycle[i] >= accepted_at) begin
+        started++;
+      end
+    end
+    if (position < 0) begin
+      report_error($sformatf("%s: treelet %0d of port %0d never fetched", what, single, other));
+    end else if (started > 5) begin
+      report_error($sformatf("%s: %0d other treelets started between port %0d's miss on treelet %0d and its first line request, more than 5",
+                             what, started, other, single));
+    end
+    for (int i = 0; i < 40; i++) begin
+      if (fetch_count(first_streamed + i) != 1) begin
+        report_error($sformatf("%s: treelet %0d fetched %0d times", what, first_streamed + i,
+                               fetch_count(first_streamed + i)));
+      end
+    end
+    if (fetch_count(single) != 1) begin
+      report_error($sformatf("%s: treelet %0d fetched %0d times", what, single, fetch_count(single)));
+    end
+    first_key = {1'(other), node_of(single, first_node)};
+    answered_at = response_cycle.exists(first_key) ? response_cycle[first_key] - start : -1;
+    check_counters(what, 1);
+  endtask
+
   task automatic test_pairs();
     int          first;
     int          second;
     int          held_a;
     int          held_b;
+    int          turn;              // port that claims at the next meeting on different treelets
+    int          turn_treelet;
+    int          other_treelet;
+    int          started [2];
+    longint      answered_at [2];
     logic [23:0] hit_index [2];
     logic [31:0] base;
     base = random_base();
@@ -1777,21 +1867,41 @@ module grunion_bvh_tb;
       end
     end
 
-    // different treelets
-    for (int i = 0; i < 4; i++) begin
+    check_counters("pairs, same treelet", 0);
+
+    // different treelets, claims in turn
+    // Rounds 0 to 4 follow one core reset and rounds 5 and 6 another, which must give the turn back to port 0 after
+    // five meetings left it with port 1. Requests accepted in different cycles do not meet, so such a round keeps the
+    // bench's turn and fails as not driven.
+    for (int i = 0; i < 7; i++) begin
+      if (i == 0 || i == 5) begin
+        core_reset_pulse(RESET_NS);
+        cycles(12);
+        apply_config(1, 0, base);
+        turn = 0;
+      end
       first = fresh_treelet();
       second = fresh_treelet();
       cycles(1);
       send(0, node_of(first, random_below(32)), 3'(random_below(8)));
       send(1, node_of(second, random_below(32)), 3'(random_below(8)));
       drain(3000, "both ports missing two treelets");
-      expect_same_cycle("different treelets");
+      turn_treelet = turn ? second : first;
+      other_treelet = turn ? first : second;
       if (fetch_count(first) != 1 || fetch_count(second) != 1) begin
         report_error($sformatf("treelets %05h and %05h fetched %0d and %0d times", first, second,
                                fetch_count(first), fetch_count(second)));
-      end else if (last_accept_cycle[0] == last_accept_cycle[1] &&
-                   fetch_position(first) > fetch_position(second)) begin
-        report_error($sformatf("port 1's treelet %05h fetched before port 0's %05h", second, first));
+      end
+      if (last_accept_cycle[0] != last_accept_cycle[1]) begin
+        report_error($sformatf("bench: different treelets, round %0d, requests accepted in cycles %0d and %0d, not in one cycle",
+                               i, last_accept_cycle[0], last_accept_cycle[1]));
+      end else begin
+        if (fetch_count(first) == 1 && fetch_count(second) == 1 &&
+            fetch_position(turn_treelet) > fetch_position(other_treelet)) begin
+          report_error($sformatf("different treelets, round %0d: port %0d's treelet %05h fetched before port %0d's %05h, whose turn it was",
+                                 i, 1 - turn, other_treelet, turn, turn_treelet));
+        end
+        turn = 1 - turn;
       end
     end
 
@@ -1913,6 +2023,12 @@ module grunion_bvh_tb;
       drain(60000, "nearly full park table");
     end
     check_counters("pairs", 0);
+
+    // one port streaming misses against a single miss
+    claim_turn_phase(0, 10000, 90000, started[1], answered_at[1]);
+    claim_turn_phase(1, 10040, 90001, started[0], answered_at[0]);
+    $display("claim turn: port 1's miss after %0d other treelets, answered at cycle %0d; port 0's miss after %0d, answered at cycle %0d",
+             started[1], answered_at[1], started[0], answered_at[0]);
   endtask
 
   // FRESH BYPASS
