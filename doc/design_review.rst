@@ -6,7 +6,8 @@ comes with the case that fails, and the plan was fixed before the specification 
 that review. Rows R2-1 to R2-6 come from a second reading of the plan while the specification and the reference model
 were written, and were settled in the specification. Rows R4-1 to R4-10 come from a review of the spine's routing
 plan (specification, section Routing plan) against the requirements and the specification, made after its global
-route and before its detailed route.
+route and before its detailed route. Rows R5-1 and R5-2 come from a traffic case that failed on the frozen RTL and
+from a reading of the top's constraints against the requirements, after the layout was signed off as open.
 
 The last column names the run that must show the fix: a testbench run (by its name), the Murphi models described in
 the note Slot protocol models, or a flow run. A run marked planned does not exist in the project yet.
@@ -326,3 +327,23 @@ the note Slot protocol models, or a flow run. A run marked planned does not exis
      - low
      - A corridor for the fill bus over the north partitions is not planned. The fill arrival is read at sign-off.
      - Sign-off input setup of ``fill_*`` at the partitions (open).
+   * - R5-1
+     - One port misses a new treelet in every request while the other port misses once. Port 1's claim was allowed
+       only in a cycle in which port 0 made none. The refill queue stays full, each entry that frees goes to port
+       0's waiting claim, and after a claim the victim is missing for a cycle, so port 0 wins again. With port 0
+       offering 40 new treelets, port 1's treelet was fetched 41st, and its first request, accepted at cycle 30,
+       was answered at cycle 6,577. Under a steady stream port 1 is never answered.
+     - high
+     - A registered claim turn: when both ports can claim different treelets, the port with the turn claims, and the
+       turn passes to the port that waited. A shared miss still joins on port 0's claim. The specification (Lookup)
+       and the Interface note (Where requests meet) state the bound of at most five other treelets ahead of a miss.
+     - Bench run pairs, claim turn phases (38 other treelets ahead on the old lookup, 5 and 4 with the turn), and
+       the reference model's test of claims in turn. Run top-95 for the lookup's decision at SS.
+   * - R5-2
+     - ``scan_en`` and ``test_mode`` were held constant in both modes at the top, so no check covered ``scan_en``
+       from its pin to the spine's scan flops, its clock gates and the partitions' ``scan_en`` pins, nor
+       ``test_mode`` through the synchronizers' bypass.
+     - medium
+     - ``scan_en`` is free in ``func`` with 300 ps outside, as the partition's own constraints time it, and
+       ``test_mode`` is free in ``shift`` within the 943 ps bound of the reset pins.
+     - Run top-95, sign-off at SS and FF in both modes.

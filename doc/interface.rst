@@ -51,7 +51,9 @@ A core reset (``rst_n``) alone:
 - returns the applied configuration to its reset values (``P`` = 0, ``NODE_BASE`` = 0, enabled);
 - drops every outstanding line request. The L1's side of the miss and fill ports is in the ``rst_n`` domain, so the L1
   must also drop every line that it still owes when ``rst_n`` is asserted;
-- makes every APB access to a core register finish with ``PSLVERR`` until the core is out of reset;
+- makes every APB access to a core register finish with ``PSLVERR`` until the core is out of reset. An access that the
+  core completed before the assertion can still finish without ``PSLVERR`` up to three ``pclk`` cycles after it, and
+  the reset then undoes its effect;
 - leaves the APB registers (``CTRL``, ``PINNED``, ``NODE_BASE``) as they are.
 
 An APB reset (``presetn``) alone:
@@ -65,7 +67,8 @@ While its reset is asserted, and until the logic behind it is out of reset, no p
 ``tup_req_ready``, ``fill_ready`` and ``apb_pready`` are low, and ``tup_rsp_valid`` and ``miss_valid`` are low.
 
 Counting the first rising edge of a clock after a reset's release as edge 1, the ports come out of reset as follows
-(RTL simulation, every release in the bench's runs):
+(RTL simulation, every release in the bench's runs, and for the core registers the two-flop copy of ``rst_n`` in
+``pclk``):
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +80,10 @@ Counting the first rising edge of a clock after a reset's release as edge 1, the
      - ``tu0_req_ready`` and ``tu1_req_ready``
      - Both are high from ``clk`` edge 4, so a request offered in the first cycle after the release is accepted at
        edge 5.
+   * - ``rst_n``
+     - core registers (``COMMAND`` to ``REPLAYS``)
+     - An access whose setup phase begins at ``pclk`` edge 3 or later is served. One that begins at edge 1 or earlier
+       finishes with ``PSLVERR``, and one at edge 2 can do either, by the phase of the clocks.
    * - ``presetn``
      - APB registers (``ID``, ``CTRL``, ``PINNED``, ``NODE_BASE``)
      - An access whose setup phase begins at ``pclk`` edge 2 or later completes without wait states. One that begins
@@ -151,8 +158,9 @@ earliest. The latency figure counts the cycles from the accepting edge to the ed
 
 This latency holds when no earlier request of the same port is still in the lookup, since a request waits there
 behind the earlier ones. One case comes from the pairs: when both ports miss different new treelets in the same
-cycle, the lookup takes port 0's claim first and holds port 1's miss for two cycles, so a hit right behind port 1's
-miss gets ``tu1_rsp_valid`` two cycles later than the figure above.
+cycle, the lookup takes one port's claim first, by the turn in section Where requests meet, and holds the other
+port's miss for two cycles, so a hit right behind that miss gets its ``tuP_rsp_valid`` two cycles later than the
+figure above.
 
 With both ports offering a request every cycle to resident nodes spread evenly over the four banks, and both
 ``rsp_ready`` high, the store returns at least 1.5 nodes a cycle over both ports (1.75 expected). A fill streaming at one
@@ -239,15 +247,17 @@ are managed. A request for a node whose treelet is not resident parks inside the
 has been fetched. The TU sees only a longer latency. Every response carries the node's contents as the L1 returned them
 for the applied ``NODE_BASE``.
 
-A managed treelet can be evicted to make room for another one. It is never evicted while a request for one of its nodes
-is accepted and not yet answered. With ``M = 32 - P`` managed slots, a port whose output is held off never blocks the
+A managed treelet can be evicted to make room for another one. It is never evicted while a request that has hit or
+parked on it is not yet answered. A request still waiting for its lookup holds no reference, so its treelet can be
+evicted and is then fetched again. With ``M = 32 - P`` managed slots, a port whose output is held off never blocks the
 other port's misses for longer than the other port's own traffic needs.
 
 A miss on a new treelet takes an empty managed slot first, lowest slot first. When none is empty, it evicts the
 resident treelets in turn, from the slot after the one that the last managed fetch took, wrapping from slot 31 to slot
 ``P``. A treelet that is skipped because requests for it are still outstanding is evicted only when the turn comes
 round to its slot again. So the order of eviction is the order of fetching only until a treelet has been skipped,
-and it is not least-recently-used.
+and it is not least-recently-used. When the other port's lookup hits the slot in turn in the same cycle, the claim
+takes the highest-numbered eligible resident slot instead, if that is another one.
 
 Miss and fill ports
 -------------------
@@ -293,7 +303,8 @@ Both are valid/ready handshakes with the same rules as the traversal ports. The 
   ``j`` holds bytes ``16j`` to ``16j + 15`` of the line, byte ``16j + b`` on ``fill_data[8b +: 8]``.
 - The L1 may insert any gaps between beats and may hold ``miss_ready`` low for any time. ``fill_ready`` is low while no
   line is owed, so a beat is never accepted early.
-- The store keeps at most two treelets (40 lines) outstanding.
+- The store keeps at most two treelets (40 lines) outstanding. A treelet is outstanding from its start to its last beat,
+  and the next one starts only after the last line request of the one before has transferred.
 - On a core reset the L1 drops every line that it still owes (see Clocks and resets).
 
 APB registers
@@ -301,9 +312,11 @@ APB registers
 
 APB follows AMBA 3 APB with ``PREADY`` and ``PSLVERR``. Addresses are byte addresses, and accesses are 32 bits wide.
 Registers marked "APB" live in the ``pclk`` domain and answer without wait states. Registers marked "core" live in the
-``clk`` domain: the access is carried across by a request and acknowledge handshake and finishes after a few ``pclk``
-cycles. An access to a core register while the core is in reset finishes with ``PSLVERR`` = 1, a write then has no
-effect and a read returns 0. An access to an address that is not listed finishes with ``PSLVERR`` = 1 and reads 0.
+``clk`` domain: the access is carried across by a request and acknowledge handshake and finishes with four wait
+states at the clock periods of Clocks and resets. An access to a core register while the core is in reset finishes
+with ``PSLVERR`` = 1, a write then has no effect and a read returns 0. An access to an address that is not listed
+finishes with ``PSLVERR`` = 1 and reads 0. A write to a read-only register finishes with ``PSLVERR`` and changes
+nothing.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +338,7 @@ effect and a read returns 0. An access to an address that is not listed finishes
      - APB
      - RW
      - 0x1
-     - Bit 0 ``ENABLE``: staged enable. Other bits read 0
+     - Bit 0 ``ENABLE``: staged enable. Other bits read 0. Writes to the other bits are ignored without ``PSLVERR``
    * - 0x008
      - ``PINNED``
      - APB
@@ -345,7 +358,7 @@ effect and a read returns 0. An access to an address that is not listed finishes
      - WO
      - none
      - Starts a command: 1 ``APPLY``, 2 ``PRELOAD``, 3 ``FLUSH``. Any other value, or a write while ``BUSY`` is set,
-       finishes with ``PSLVERR`` and starts nothing. Reads return 0
+       finishes with ``PSLVERR`` and starts nothing. Reads return 0 without ``PSLVERR``
    * - 0x014
      - ``STATUS``
      - core
@@ -363,13 +376,14 @@ effect and a read returns 0. An access to an address that is not listed finishes
      - core
      - RO
      - 0x0
-     - Lookups that found their treelet resident (wraps)
+     - Lookups that found their treelet resident (wraps). Each request is counted once, when its lookup hits or
+       parks
    * - 0x024
      - ``MISSES``
      - core
      - RO
      - 0x0
-     - Lookups that parked (wraps)
+     - Lookups that parked (wraps). Each request is counted once, when its lookup hits or parks
    * - 0x028
      - ``REFILLS``
      - core
@@ -398,6 +412,9 @@ until the command is complete.
   ``BUSY`` clears when the last preloaded treelet is resident.
 - ``FLUSH`` quiesces, invalidates every managed slot and resumes. ``BUSY`` clears on resume.
 
+For ``APPLY`` and ``FLUSH``, ``BUSY`` clears four ``clk`` cycles after the last response that holds a reference has
+transferred and no line is owed.
+
 While ``ENABLE`` is applied as 0, both ``tuP_req_ready`` are low. Requests already accepted are still answered.
 
 A pinned treelet that is not resident when a request reaches it (after ``APPLY`` and before ``PRELOAD``, for example) is
@@ -413,12 +430,20 @@ Where requests meet
    * - Case
      - Outcome
    * - Both ports request nodes in one bank in the same cycle
-     - Both are answered. One port's read waits a cycle. The ports take turns when they meet.
+     - Both are answered. One port's read waits a cycle. The ports take turns when they meet. One turn serves all
+       four banks and passes at every meeting.
    * - Both ports miss the same treelet in the same cycle
      - The treelet is fetched once (one run of 20 line requests) and both requests are answered.
    * - Both ports miss different treelets in the same cycle
-     - Both treelets are fetched, port 0's first. Port 1's miss, and the requests behind it, wait two cycles.
+     - Both treelets are fetched. The ports take turns: the port whose miss waited at the last such meeting goes
+       first, and port 0 after a core reset. The other port's miss, and the requests behind it, wait two cycles.
        Both requests are answered.
+   * - One port keeps missing new treelets while the other port misses
+     - The ports still take turns, so a miss waits behind at most one treelet of the other port. Counted from the
+       cycle in which a request is accepted while no earlier request of its port is waiting, at most five other
+       treelets start (their first line request transfers) before its own. This holds while fewer than 24 of the
+       port's requests wait for a treelet and its unanswered requests name fewer than ``M - 1`` managed treelets,
+       and while no command is taken and no ``PRELOAD`` is fetching.
    * - A request reaches a treelet in the cycle in which its last beat is written
      - The request is answered with the new data.
    * - Woken, replayed and new requests of one port

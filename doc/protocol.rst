@@ -216,7 +216,12 @@ no error.
 #. The lookup of both ports is one decision. Port 0's outcome is applied
    first and port 1 sees it in the same cycle. When both miss the same new
    treelet, port 0 claims one slot and port 1 parks on it. When they miss
-   different new treelets, they take two different victims, or port 1 stalls.
+   different new treelets, they take two different victims, or one of them
+   stalls. The models always let port 0 claim first. The RTL's claim turn,
+   which gives the claim to port 1 at every other such meeting, is not
+   modelled. With the turn at port 1, port 0's claim stalls and port 1 claims
+   with port 0's lookup taking nothing, which is a case the models reach with
+   port 0 stalled for other reasons.
 #. A slot is excluded from the victims of one port only when the other port's
    lookup takes a reference on it in the same cycle (hit or park). A lookup that
    stalls does not protect the slot it matched.

@@ -275,33 +275,46 @@ managed miss would be, in the pinned treelet's own slot, so the parked ray drain
 
 A port's lookup stalls, and its request stays in the request register, when one of these holds:
 
-- the hit needs the port's issue register, which holds a hit that does not issue in the same cycle;
+- the hit needs the port's hit buffer, whose two entries are full;
 - the request would park and the port's half of the park table is full (an entry freed by an issue is reused from
   the next cycle);
 - the request needs a refill and the refill queue has no room;
 - the request needs a victim and none exists;
 - the lookup would break the hold limit below;
-- port 1 needs a claim in a cycle in which port 0 claims another treelet;
+- the port needs a claim in a cycle in which the other port claims another treelet;
 - a quiescing command has stopped lookups.
 
 A stall holds only its own port. Woken and replayed reads do not pass through the lookup, so they still drain.
 
 The pair rules settle the cases where both ports' requests meet. Port 0's outcome is applied first, and port 1's
-lookup sees it in the same cycle.
+lookup sees it in the same cycle, except that the claim turn below can give the cycle's claim to port 1.
 
-- Both miss the same new treelet. One slot is claimed and one refill is queued, and both rays park on it.
-- Both miss different new treelets. The lookup makes one claim a cycle, so port 0 claims and port 1 stalls. In the
-  next cycle the victim register still holds port 0's victim, which is no longer eligible, so port 1 stalls again
-  for want of a victim. It claims in the cycle after, if a victim and refill room are there, and port 0's refill
-  is queued first.
+- Both miss the same new treelet. Port 0 claims one slot and queues one refill, whatever the turn, and both rays
+  park on it.
+- Both can claim, for different new treelets. The lookup makes one claim a cycle, and a registered turn decides
+  which port claims. The other port stalls, and the turn passes to it, so it claims first at the next such meeting.
+  The turn is port 0's after a core reset. In the cycle after the claim the victim register still holds the
+  claimed victim, which is no longer eligible, so the waiting port stalls again for want of a victim. It claims in
+  the cycle after, if a victim and refill room are there.
 - Each port parks in its own half of the park table, so the two parks of one cycle never compete for an entry.
   Port 1 needs one free entry in its own half, not two in a shared table.
 
 A request that waits behind an earlier request of its port in the lookup waits as long as that request stalls. So
 the hit latency given in section Pipeline and latency holds for a request when no earlier request of its port is
 still in the lookup. The pair rules add one case of this. When both ports miss different new treelets in one cycle,
-port 1 stalls for two cycles, and a hit right behind port 1's miss reaches ``tu1_rsp_valid`` two cycles later than
-the stated latency (the bench's pairs run shows the two stalled decisions).
+the port without the turn stalls for two cycles, and a hit right behind its miss reaches its ``tuP_rsp_valid`` two
+cycles later than the stated latency. A probe on the lookup showed the two stalled decisions in the bench's pairs
+run, before the turn was added.
+
+The turn bounds the wait of a miss while the other port keeps claiming. Claims are limited by the refill queue's
+room, which frees once for each treelet started, and by the victim, which is missing in the cycle after each claim.
+At each meeting in which both ports could take the freed room or the victim, the turn gives it to the port that
+lost the last meeting, so a miss waits behind at most one claim of the other port. Counted from the cycle in which
+a request is accepted while no earlier request of its port waits for its lookup, at most five other treelets start
+before its own: the four that the refill queue can hold by then and one more of the other port. This holds while
+the waiting port has a free entry in its half of the park table and is below its hold limit, and while no command
+is taken and no preload is fetched. The bench's pairs run checks the bound with each port streaming, and the turn
+order in seven meetings after two core resets.
 
 Victim rule
 ~~~~~~~~~~~
@@ -372,16 +385,18 @@ Each port offers at most one read a cycle to issue, chosen in this order:
 
 A woken entry cannot be passed over for long, because a port's woken entries are all released within one treelet's
 completion and a treelet takes at least 160 fill cycles. Per bank, a fill write goes first, and the two ports then
-take turns when their reads fall on the same bank. A port's issue pauses while its foot register holds a response
-and its ``rsp_ready`` is low.
+take turns when their reads fall on the same bank. One turn serves all four banks and passes at every meeting. A
+port's issue pauses while its foot register holds a response and its ``rsp_ready`` is low.
 
 Refill and fill
 ~~~~~~~~~~~~~~~
 
-A claim, managed or pinned, puts its slot and treelet in the refill queue, a first-in first-out list in the order
-of the claims. A claim needs room in the queue, or its port stalls. A ``PRELOAD`` does not use the queue. It starts a
-preload counter over slots 0 to ``P - 1``. The refill controller starts a treelet when fewer than two are
-outstanding, taking from the counter and the queue in turn when both wait, the counter first. It sends the
+A claim, managed or pinned, puts its slot and treelet in the refill queue, a first-in first-out list in the order of
+the claims. A claim needs room in the queue, or its port stalls. A ``PRELOAD`` does not use the queue. It starts a
+preload counter over slots 0 to ``P - 1``. The refill controller starts a treelet when fewer than two are outstanding,
+taking from the counter and the queue in turn when both wait, the counter first. The turn is kept from one ``PRELOAD``
+to the next, and a core reset gives it to the counter. A treelet is outstanding from its start to its last beat, and
+the next one starts only after the last line request of the one before has transferred. The controller sends the
 treelet's 20 line requests in order, from the ``NODE_BASE`` applied when the refill was queued. A treelet's lines
 carry out of the low five address bits at most once, so the high part's increment is registered a cycle ahead and
 ``miss_ready`` selects only between registered addresses.
@@ -458,16 +473,17 @@ APB and the command path
 registers are reached through a four-phase request and acknowledge handshake with held data:
 
 #. The ``pclk`` side loads the held data (the access, its address, its write data and the staged ``CTRL``, ``PINNED``
-   and ``NODE_BASE``) and raises the request a cycle later.
+   and ``NODE_BASE``) and raises the request at the same edge.
 #. The request crosses a two-flop ``sync_cell`` into ``clk``. The core then captures the held data into its staging
    registers.
 #. The core checks and carries out the access and raises the acknowledge with its response (read data and error).
 #. The acknowledge crosses a ``sync_cell`` into ``pclk``. The ``pclk`` side finishes the access with ``PREADY`` and
    drops the request, and the core drops the acknowledge when it sees that.
 
-The held data is stable from before the request rises until the acknowledge returns, so it crosses without
-synchronizers. Its paths are constrained with a datapath-only maximum delay of one ``clk`` period, because the request
-passes two synchronizer flops after the data settles. The response data crosses back the same way.
+The held data is stable from the edge at which the request rises until the acknowledge returns, so it crosses
+without synchronizers. The core captures it at least two ``clk`` edges after the request's first synchronizer sample,
+and its paths are constrained with a datapath-only maximum delay of one ``clk`` period, so it has settled at the
+capture. The response data crosses back the same way.
 
 A command travels with the staged values of its moment, so a later write of ``PINNED`` cannot change an ``APPLY`` in
 progress. The ``COMMAND`` write finishes when the core has taken the command, and ``BUSY`` follows the command to its
@@ -495,13 +511,14 @@ output depends on a wire from the far end of the spine.
 A core reset (``rst_n``) alone does this:
 
 - It clears every valid bit, slot state, count, queue and table of the spine and the partitions. The partitions
-  receive a synchronous ``rst_n`` through the spine's reset pipeline, at most four registered stations from the
-  ``rst_sync``, which clears their command, fill and output valid bits. Data registers have no reset.
+  receive a synchronous ``rst_n`` through the spine's reset pipeline, one registered station after the ``rst_sync``,
+  which clears their command, fill and output valid bits. Data registers have no reset.
 - It returns the applied configuration to its reset values and forgets every outstanding line.
 - In the ``pclk`` domain, the copy of ``rst_n`` clears the request and makes every access to a core register finish
   with ``PSLVERR``. The APB registers keep their values.
-- ``tuP_req_ready`` stays low until the last reset station has released, so no command reaches a partition in reset.
-  It rises at most 2 + 4 + 1 = 7 cycles after the release, within the bound in the Interface note.
+- ``tuP_req_ready`` stays low until the reset station has released, so no command reaches a partition in reset.
+  It is high from ``clk`` edge 4 after the release (two synchronizer flops, the station and the ready register), as
+  the Interface note gives.
 
 An APB reset (``presetn``) alone clears the ``pclk`` side, its held data and the request, and abandons an access in
 progress. In the core, the copy of ``presetn`` clears the acknowledge and discards staged data under the rule above.
@@ -525,9 +542,10 @@ The minimum length of each reset comes from the synchronizers and pipelines that
      - 2 ``pclk``
      - 10 ns
    * - ``rst_n``
-     - The reset pipeline, so that the spine and the partitions are in reset together
-     - 6 ``clk``
-     - 5.7 ns
+     - The reset pipeline, so that the spine and the partitions are in reset together (the station, the partitions'
+       registers and one cycle of phase)
+     - 3 ``clk``
+     - 2.8 ns
    * - ``presetn``
      - Its copy in ``clk`` and the staging check window
      - 6 ``clk``

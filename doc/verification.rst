@@ -98,8 +98,9 @@ both clocks.
        answered with its own node. Last, 40 treelets in the 32 slots with responses held on both ports.
      - the race, replay
    * - pairs
-     - Both ports miss one new treelet in one cycle (fetched once), and two new treelets in one cycle (each fetched
-       once, port 0's first). With ``P`` = 29 and the other two managed slots holding unanswered responses, both miss
+     - Both ports miss one new treelet in one cycle (fetched once), and two new treelets in one cycle, seven times
+       after two core resets (each fetched once, the port with the turn first, port 0 at the first meeting after each
+       reset). With ``P`` = 29 and the other two managed slots holding unanswered responses, both miss
        in one cycle with one victim, and at most one of their treelets may be fetched until the responses are taken.
        Then the lookup's forwarding of a claim. One port claims a new treelet, and the other port's request is
        accepted one, two or three cycles later for the same treelet (fetched once), or in the same cycle or one to
@@ -108,9 +109,13 @@ both clocks.
        refill path idle, so that no claim waits for room, and fails if the two requests are not accepted the
        intended number of cycles apart.
        Then a timed hit follows right behind a miss, on one port alone or on both ports missing one treelet in one
-       cycle. Last, with the L1 held, both ports keep missing every cycle until the park table is full, with pairs
-       of new treelets among them.
-     - DR-1, claim forwarding
+       cycle. Then, with the L1 held, both ports keep missing every cycle until the park table is full, with pairs
+       of new treelets among them. Last, the claim turn: after a core reset one port offers 40 requests on 40 new
+       treelets, and at cycle 30 the other port misses once with five more requests on the same treelet. At most
+       five other treelets may start between that miss's acceptance and its own first line request, and every
+       request is answered. This runs with each port streaming. On the lookup before the turn the same run found
+       38 other treelets ahead of port 1's miss.
+     - DR-1, claim forwarding, R5-1
    * - wake
      - The last beat of a treelet and a lookup of it are placed at every offset from 8 cycles before to 10 cycles
        after, with both ports near the centre. The offsets reached are printed. Then the fresh bypass in 112 cases.
@@ -438,12 +443,18 @@ What is not covered
   does not say what it returns.
 - ``PARK_ENTRIES`` is not visible at the pins, so the nearly full park table is reached by keeping both ports missing
   until they stall, not at an exact count.
-- The park table order and the refill queue order are free at the pins and not checked, except that port 0's
-  treelet is fetched first when both ports miss new treelets in one cycle.
+- The park table order and the refill queue order are free at the pins and not checked, except that the treelet
+  of the port with the claim turn is fetched first when both ports miss new treelets in one cycle. The turn order
+  is checked only in meetings with an empty refill queue and free slots. Meetings with one victim left, or in the
+  forwarding rounds, pass the turn too, and the bench neither follows the turn there nor checks their order.
+- The claim turn's bound (at most five other treelets ahead of a miss while the other port streams) is met
+  exactly, with five, when port 0 streams. The order of claims is read from the order of the first line requests,
+  which follows it because the refill queue keeps claims in order.
 - The victim order past a held slot is checked for one slot, held by port 0 through one claim, and the alternate
   victim once, for slot 28 hit by port 0 in the cycle of port 1's claim. Several slots passed over in one turn are
   not driven on purpose.
-- A hit right behind port 1's miss is not timed when both ports miss two different new treelets in one cycle. The
+- A hit right behind the waiting port's miss is not timed when both ports miss two different new treelets in one
+  cycle. The
   Interface note gives that hit two cycles more than the hit latency, and the bench does not hold it to that figure.
 - The first edges after each reset are checked only against the bounds of the Interface note (``tuP_req_ready``
   within 8 cycles of the core reset's release). A copy of the bench measured ``tuP_req_ready`` high from the fourth
