@@ -11,11 +11,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# TEST MODE
-# Shift holds the scan enable high for the whole mode. test_mode is set before the first shift and held for the
-# whole test, so it is bounded below like the reset pins that its bypass passes.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -34,6 +29,13 @@ set_input_delay {*}$outside -max 3000 $core_scan_inputs
 set_input_delay {*}$outside -min 0 $core_scan_inputs
 set_output_delay {*}$outside -max 3000 $core_scan_outputs
 set_output_delay {*}$outside -min 0 $core_scan_outputs
+
+# TEST CONTROLS
+# scan_en and test_mode switch in this mode, so the shift and the capture paths are both timed. They keep 300 ps
+# outside on clk, which leaves their paths into chain 15 and the APB side's reset within the crossing bound below.
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max 300 $test_controls
+set_input_delay {*}$outside -min 0 $test_controls
 
 # APB CHAIN
 set apb_outside [at_mean_arrival pclk]
@@ -57,15 +59,17 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 3000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
-# RESETS AND TEST MODE
-# With test_mode high the reset pins reach the registers directly. The tester holds the three pins still while
-# shifting and changes them with no relation to either clock, so only the bound on their fan-out through the
-# synchronizers and their bypass is kept, and hold has no meaning.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn test_mode}]
-set_false_path -hold -from [get_ports {rst_n presetn test_mode}]
-# Through the registers' clear arcs and the ready gates the same pins also reach the outputs. They stay still for
-# the whole shift, so those paths never carry a change.
-set_false_path -setup -from [get_ports {rst_n presetn test_mode}] -to [all_outputs]
+# RESETS
+# With test_mode high the reset pins reach the registers directly. The tester holds them still while shifting,
+# so only the bound on their fan-out is kept and hold has no meaning.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+# Through the registers' clear arcs the resets also reach the outputs. The resets stay still for the whole shift,
+# so those paths never carry a change.
+set_false_path -setup -from [get_ports {rst_n presetn}] -to [all_outputs]
+# test_mode reaches apb_pready through the APB reset's bypass. The tester sets it before the first access and holds
+# it for the whole test, so that path never carries a change into an APB transfer.
+set_false_path -setup -from [get_ports test_mode] -to [get_ports apb_pready]
 
 # CLOCK CROSSINGS
 # No chain mixes clk and pclk registers. The functional crossings keep their bound of one core period.

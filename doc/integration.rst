@@ -289,11 +289,15 @@ output.
      - Port budgets (max, min 0)
    * - ``func``
      - ``clk`` 943 ps, ``pclk`` 5 ns
-     - traversal 613 ps, fill and miss 425 ps, ``scan_en``, ``scan_in`` and ``scan_out`` 0 to 14 at 300 ps on
-       ``clk``, APB 2,500 ps and chain 15 at 1,500 ps on ``pclk``
+     - traversal 613 ps, fill and miss 425 ps, ``scan_in`` and ``scan_out`` 0 to 14 at 300 ps on ``clk``, APB
+       2,500 ps and chain 15 at 1,500 ps on ``pclk``
    * - ``shift``
      - both 10 ns
-     - every data port 3,000 ps on its own domain's clock, ``test_mode`` within 943 ps of its pin like the resets
+     - every data port 3,000 ps on its own domain's clock, ``scan_en`` and ``test_mode`` 300 ps on ``clk``
+
+Scan runs at the shift rate only, for both the shift and the capture cycles, and ``shift`` times both with
+``scan_en`` and ``test_mode`` free. The tester drives both within 300 ps of a ``clk`` edge. That budget leaves their
+paths into chain 15 and the APB side's reset inside the crossing bound of one core period.
 
 Every exception, with its reason:
 
@@ -304,29 +308,25 @@ Every exception, with its reason:
      - Exception
      - Reason
    * - ``func``
-     - ``set_case_analysis 0`` on ``test_mode``
-     - It is held low in functional operation. Its reset bypass is bounded in ``shift``. ``scan_en`` is free in
-       ``func``, with 300 ps outside, so its tree is timed at the core period.
+     - ``set_case_analysis 0`` on ``test_mode`` and ``scan_en``
+     - Both are held low in functional operation. They switch only in test, and ``shift`` times them.
    * - both
      - ``set_max_delay 943 -ignore_clock_latency`` from ``rst_n`` and ``presetn``, with ``set_false_path -hold``
      - Both resets assert asynchronously and release through ``rst_sync``. The bound keeps the assertion fan-out
        and the test bypass within one core period, and hold has no meaning at an asynchronous pin.
-   * - ``shift``
-     - ``set_max_delay 943 -ignore_clock_latency`` from ``test_mode``, with ``set_false_path -hold``
-     - ``test_mode`` is set before the first shift and held for the whole test, with no relation to either clock.
-       The bound keeps its fan-out through the four synchronizers' bypass within one core period.
    * - both
      - ``set_max_delay 943 -ignore_clock_latency`` between ``clk`` and ``pclk``, with ``set_false_path -hold``
      - The clocks are asynchronous, and every crossing passes through ``sync_cell`` or the held-data handshake of
        ``cdc_handshake``, so the data only has to settle within one core period before the synchronized strobe
        samples it.
    * - ``shift``
-     - ``set_case_analysis 1`` on ``scan_en``
-     - Shift holds it high for the whole pattern load. Its tree is timed in ``func``.
+     - ``set_false_path -setup`` from ``rst_n`` and ``presetn`` to every output
+     - With ``test_mode`` high the resets reach the registers' clear pins, and through the clear arcs the outputs.
+       The resets stay still for the whole shift, so those paths never carry a change.
    * - ``shift``
-     - ``set_false_path -setup`` from ``rst_n``, ``presetn`` and ``test_mode`` to every output
-     - With ``test_mode`` high the resets reach the registers' clear pins, and through the clear arcs and the ready
-       gates the outputs. The three pins stay still for the whole shift, so those paths never carry a change.
+     - ``set_false_path -setup`` from ``test_mode`` to ``apb_pready``
+     - ``test_mode`` reaches ``apb_pready`` through the APB reset's bypass. The tester sets it before the first access
+       and holds it for the whole test, so that path never carries a change into an APB transfer.
 
 The partition's SDC has no exception in ``func``. It derates the SRAM's cell delays by 10% on each side, since the
 SRAM has a typical view only, and in ``shift`` it holds ``scan_en`` and ``test_mode`` at 1. The sign-off counts 17

@@ -71,18 +71,6 @@ proc read_constraints {sdc tree_built} {
   set_propagated_clock [all_clocks]
   set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
   set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
-
-  # OpenSTA passes no rising edge through an ICG whose SE is held at 1, which leaves every gated register of
-  # shift without a clock. The constant is moved from the scan_en port to the scan flops' own SE pins, and the
-  # gates' SE pins are left free. A gate with SE at 1 passes its clock, so the arrivals are still those of shift.
-  if {$::mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set scan_enables {}
-    foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
-      lappend scan_enables [get_pins [get_full_name $cell]/SE]
-    }
-    set_case_analysis 1 $scan_enables
-  }
 }
 
 # REGISTER CLOCK PINS

@@ -2,9 +2,10 @@ source $::env(PROJECT_ROOT)/flow/grunion_bvh/load.tcl
 
 load_stage $::env(INPUT) $platform $abstract_dir $corner
 
-# The func SDC holds test_mode low, which makes repair skip its net. Shift still needs that net buffered, so it
-# switches until the electrical repair is done, and timing repair sees it held low again.
-unset_case_analysis [get_ports test_mode]
+# The func SDC holds scan_en and test_mode low, which makes repair skip their nets. Shift still needs those nets
+# buffered, so they switch until the electrical repair is done. Without an input delay they are repaired for
+# slew, load and fanout only, and timing repair sees them held low again.
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # SPINE GEOMETRY
 # Taken from the placed partitions, so the fences follow any change of outline.
@@ -251,7 +252,7 @@ set_max_transition 120 [current_design]
 repair_design
 detailed_placement
 write_db $::env(REPAIRED)
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # TIMING REPAIR
 # Bounded in passes, so that a logic depth the spine's RTL cannot meet shows in the reports instead of a run
