@@ -706,7 +706,8 @@ module grunion_bvh_tb;
   end
 
   // APB MONITOR
-  int pclk_count = 0;
+  int  pclk_count = 0;
+  real apb_setup_edge_ns;   // edge at which the slave samples the last access's setup phase
 
   always @(posedge pclk) begin
     pclk_count++;
@@ -746,6 +747,11 @@ module grunion_bvh_tb;
   endtask
 
   // APB MASTER
+  // The outputs change APB_DRIVE_NS after the pclk edge. Verilator lets a flop see a nonblocking assignment made at
+  // its own edge by a process that the edge woke, so outputs driven at the edge would reach the slave one edge early
+  // and the slave would never see the access phase that takes PREADY.
+  localparam real APB_DRIVE_NS = 0.1;
+
   task automatic agent_apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit slverr, output bit aborted);
     int waited;
@@ -756,15 +762,18 @@ module grunion_bvh_tb;
     while (!presetn) begin
       @(posedge pclk);
     end
+    #(APB_DRIVE_NS);
     apb_psel <= 1;
     apb_penable <= 0;
     apb_pwrite <= write;
     apb_paddr <= address;
     apb_pwdata <= wdata;
+    apb_setup_edge_ns = $realtime - APB_DRIVE_NS + PCLK_PERIOD;
     @(posedge pclk);
     if (!presetn) begin
       aborted = 1;
     end else begin
+      #(APB_DRIVE_NS);
       apb_penable <= 1;
       waited = 0;
       forever begin
@@ -786,6 +795,7 @@ module grunion_bvh_tb;
         end
       end
     end
+    #(APB_DRIVE_NS);
     apb_psel <= 0;
     apb_penable <= 0;
   endtask
@@ -978,6 +988,8 @@ module grunion_bvh_tb;
   endfunction
 
   // RESETS
+  real apb_reset_asserted_ns;
+
   // Asserts a reset away from the clock edges, at a random phase of the other clock.
   // With aligned set, the pulse starts the given delay after the next rising pclk edge.
   task automatic raw_core_reset_pulse(input real length_ns, input bit aligned, input real delay_ns);
@@ -1005,6 +1017,7 @@ module grunion_bvh_tb;
       #(PCLK_PERIOD * (0.1 + 0.3 * real'(random_below(100)) / 100.0));
     end
     presetn = 0;
+    apb_reset_asserted_ns = $realtime;
     $display("APB reset asserted at %0.3f ns for %0.1f ns", $realtime, length_ns);
     #(length_ns);
     presetn = 1;
@@ -1274,7 +1287,7 @@ module grunion_bvh_tb;
       "commands": return 80000.0;
       "stall":    return 120000.0;
       "apb":      return 40000.0;
-      "apb_reset": return 80000.0;
+      "apb_reset": return 240000.0;
       default:    return 80000.0;
     endcase
   endfunction
@@ -2619,6 +2632,160 @@ module grunion_bvh_tb;
     drain(30000, $sformatf("victims in turn with port %0d held in bursts, P = %0d", held, pinned));
   endtask
 
+  // PORT 1 HOLDING SLOTS OF ONE PARITY
+  // With P = 0 every slot is managed and the bench follows which treelet each slot holds. Port 1 holds references on
+  // a group of slots of one parity, so that the neighbour s ^ 1 of each held slot s has none of port 1's references,
+  // while port 0's new treelets take victims in turn past every slot of the group.
+  localparam int HELD_GROUP = 6;   // slots held by port 1 at a time
+
+  int slot_treelet [32];
+  int last_claimed;
+
+  task automatic read_lookups(output int hits, output int misses);
+    logic [31:0] value;
+    apb_read(ADDR_HITS, value);
+    hits = int'(value);
+    apb_read(ADDR_MISSES, value);
+    misses = int'(value);
+  endtask
+
+  task automatic held_group_phase(input int first, input int count);
+    int     held [$];
+    bit     is_held [32];
+    bit     passed [32];
+    int     skipped [$];
+    int     claim_slot [$];
+    int     claim_treelet [$];
+    int     next;
+    int     mark;
+    int     hits_before;
+    int     misses_before;
+    int     hits_after;
+    int     misses_after;
+    string  text;
+
+    // group and the claims that take the turn past it
+    // A held slot is passed only by a claim of a slot after it, so the last claim lies beyond the group.
+    for (int i = 0; i < 32; i++) begin
+      is_held[i] = 0;
+      passed[i] = 0;
+    end
+    for (int i = 0; i < count; i++) begin
+      held.push_back(first + 2 * i);
+      is_held[first + 2 * i] = 1;
+    end
+    next = last_claimed;
+    while (1) begin
+      bit done;
+      done = 1;
+      foreach (held[i]) begin
+        done = done && passed[held[i]];
+      end
+      if (done) begin
+        break;
+      end
+      next = (next + 1) % 32;
+      if (is_held[next]) begin
+        skipped.push_back(next);
+      end else begin
+        claim_slot.push_back(next);
+        claim_treelet.push_back(fresh_treelet());
+        foreach (skipped[i]) begin
+          passed[skipped[i]] = 1;
+        end
+        skipped.delete();
+      end
+    end
+    text = "";
+    foreach (held[i]) begin
+      text = {text, $sformatf(" %0d", held[i])};
+    end
+    $display("cycle %0d: port 1 holds slots%s, port 0 claims %0d treelets from slot %0d to %0d", cycle, text,
+             claim_slot.size(), claim_slot[0], claim_slot[claim_slot.size() - 1]);
+
+    // Port 1 asks for the first slot twice, since its first response waits in the foot register and is not read
+    // from the bank again.
+    read_lookups(hits_before, misses_before);
+    mark = fetch_treelet.size();
+    ready_mode[1] = 2;
+    send(1, node_of(slot_treelet[held[0]], random_below(32)), 3'(random_below(8)));
+    foreach (held[i]) begin
+      send(1, node_of(slot_treelet[held[i]], random_below(32)), 3'(random_below(8)));
+    end
+    cycles(60);
+    read_lookups(hits_after, misses_after);
+    if (hits_after - hits_before != count + 1 || misses_after != misses_before || fetch_treelet.size() != mark ||
+        !rsp_valid[1]) begin
+      report_error($sformatf("port 1 holding slots%s: %0d hits and %0d misses of %0d requests, %0d fetches",
+                             text, hits_after - hits_before, misses_after - misses_before, count + 1,
+                             fetch_treelet.size() - mark));
+    end
+
+    // port 0 claims past the group
+    foreach (claim_treelet[i]) begin
+      send(0, node_of(claim_treelet[i], random_below(32)), 3'(random_below(8)));
+    end
+    wait_port(0, 400 * claim_treelet.size(), $sformatf("port 0 claiming past slots%s held by port 1", text));
+    if (fetch_treelet.size() != mark + claim_treelet.size()) begin
+      report_error($sformatf("port 1 holding slots%s: %0d treelets fetched, %0d claimed", text,
+                             fetch_treelet.size() - mark, claim_treelet.size()));
+    end else begin
+      foreach (claim_treelet[i]) begin
+        if (fetch_treelet[mark + i] != claim_treelet[i]) begin
+          report_error($sformatf("port 1 holding slots%s: fetch %0d was treelet %05h, claim %0d was %05h", text,
+                                 i, fetch_treelet[mark + i], i, claim_treelet[i]));
+        end
+      end
+    end
+
+    // each held response must carry its own node
+    ready_mode[1] = 0;
+    wait_port(1, 1000, $sformatf("port 1 released after holding slots%s", text));
+    foreach (claim_slot[i]) begin
+      slot_treelet[claim_slot[i]] = claim_treelet[i];
+    end
+    last_claimed = claim_slot[claim_slot.size() - 1];
+  endtask
+
+  task automatic held_parity_phase();
+    int mark;
+    apply_config(1, 0, random_base());
+    set_l1(0, 100);
+
+    // every slot invalid, so the claims take slots 0 to 31 in order
+    mark = fetch_treelet.size();
+    for (int i = 0; i < 32; i++) begin
+      slot_treelet[i] = fresh_treelet();
+      send(0, node_of(slot_treelet[i], random_below(32)), 3'(random_below(8)));
+    end
+    wait_port(0, 8000, "held slots, every slot claimed in turn");
+    for (int i = 0; i < 32; i++) begin
+      if (mark + i >= fetch_treelet.size() || fetch_treelet[mark + i] != slot_treelet[i]) begin
+        report_error($sformatf("held slots: fetch %0d after APPLY was not treelet %05h of slot %0d", i,
+                               slot_treelet[i], i));
+        break;
+      end
+    end
+    last_claimed = 31;
+
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int first = parity; first < 32; first += 2 * HELD_GROUP) begin
+        held_group_phase(first, first + 2 * HELD_GROUP <= 32 ? HELD_GROUP : (32 - first + 1) / 2);
+      end
+    end
+
+    // every slot must still hold the treelet that the bench placed in it
+    mark = fetch_treelet.size();
+    for (int i = 0; i < 32; i++) begin
+      send(i % 2, node_of(slot_treelet[i], random_below(32)), 3'(random_below(8)));
+    end
+    drain(3000, "held slots, the treelets of all 32 slots");
+    for (int i = mark; i < fetch_treelet.size(); i++) begin
+      report_error($sformatf("held slots: treelet %05h fetched again, but every slot's treelet was to be resident",
+                             fetch_treelet[i]));
+    end
+  endtask
+
   task automatic test_stall();
     set_l1(10, 90);
     stall_phase(0, 30, 2);
@@ -2629,6 +2796,7 @@ module grunion_bvh_tb;
     rotation_phase(0, 16, 8);
     rotation_phase(1, 0, 20);
     rotation_phase(0, 0, 20);
+    held_parity_phase();
     check_counters("stall", 0);
   endtask
 
@@ -2784,74 +2952,114 @@ module grunion_bvh_tb;
   endtask
 
   // APB RESET DURING A COMMAND TRANSFER
-  // The reset is swept in 1 ns steps over the COMMAND write and the handshake behind it. The core must end with
-  // the old or the new configuration, never a mixture.
+  // The reset is swept in 0.25 ns steps over the COMMAND write and the handshake behind it. The new ENABLE, P and
+  // NODE_BASE differ from the applied ones in every bit, and neither P nor the base is zero, so that a mixture or the
+  // reset values match neither set.
+  localparam int   APB_RESET_STEPS = 192;
+  localparam real  APB_RESET_STEP_NS = 0.25;
+
   task automatic test_apb_reset();
     logic [31:0] rdata;
     bit          slverr;
     bit          aborted;
     logic [31:0] status;
     logic [31:0] value;
-    logic [31:0] new_base;
+    bit          new_enable;
     int          new_pinned;
+    logic [31:0] new_base;
+    real         setup_edge_ns;
+    real         offset_ns;
+    bit          early;
+    int          early_steps;
     int          taken;
     int          dropped;
     bit          first_slverr;
     bit          first_aborted;
     string       outcome;
     set_l1(20, 80);
-    apply_config(1, 3, random_base());
+    new_base = random_base();
+    while (new_base == 32'd0 || new_base == 32'hFFFFFFFF) begin
+      new_base = random_base();
+    end
+    apply_config(1, 10, new_base);
     set_pool(1, 300, 4);
     random_percent[1] = 20;
     taken = 0;
     dropped = 0;
+    early_steps = 0;
     outcome = "";
-    for (int step = 0; step < 48; step++) begin
-      new_pinned = applied_pinned == 3 ? 7 : 3;
-      new_base = random_base();
+    for (int step = 0; step < APB_RESET_STEPS; step++) begin
+      new_enable = !applied_enable;
+      new_pinned = applied_pinned ^ 5'h1F;
+      new_base = ~applied_base;
+      apb_write(ADDR_CTRL, {31'd0, new_enable});
       apb_write(ADDR_PINNED, 32'(new_pinned));
       apb_write(ADDR_NODE_BASE, new_base);
       open_window(new_base);
-      start_apb_reset(RESET_NS, 1, real'(step) + 0.25);
+      offset_ns = 0.15 + APB_RESET_STEP_NS * real'(step);
+      start_apb_reset(RESET_NS, 1, offset_ns);
       apb_access(1, ADDR_COMMAND, COMMAND_APPLY, rdata, slverr, aborted);
+      setup_edge_ns = apb_setup_edge_ns;
       if (apb_pulse_finished == apb_pulse_posted) begin
-        report_error($sformatf("bench: offset %0d ns, the COMMAND write finished after the APB reset", step));
+        report_error($sformatf("bench: offset %0.2f ns, the COMMAND write finished after the APB reset", offset_ns));
       end
       wait_resets();
 
+      // A reset that asserts no later than two clk periods after the edge that samples the setup phase reaches the
+      // core's copy of presetn before the capture's three-cycle check has passed, so the command must be dropped.
+      early = apb_reset_asserted_ns <= setup_edge_ns + 2.0 * clk_period;
+      early_steps += int'(early);
+
       // The first access starts in the first pclk cycle after the release. The core was never in reset, so a read
-      // of STATUS finishes without PSLVERR, with the old or the new P.
+      // of STATUS finishes without PSLVERR, with the old or the new ENABLE and P.
       apb_access(0, ADDR_STATUS, 32'd0, value, first_slverr, first_aborted);
-      if (first_aborted || first_slverr || !value[0] ||
-          (int'(value[12:8]) != applied_pinned && int'(value[12:8]) != new_pinned)) begin
-        report_error($sformatf("offset %0d ns: first STATUS read after the APB reset gave %08h, PSLVERR %0d", step,
-                               value, first_slverr));
+      if (first_aborted || first_slverr ||
+          !((value[0] == applied_enable && int'(value[12:8]) == applied_pinned) ||
+            (value[0] == new_enable && int'(value[12:8]) == new_pinned))) begin
+        report_error($sformatf("offset %0.2f ns: first STATUS read after the APB reset gave %08h, PSLVERR %0d",
+                               offset_ns, value, first_slverr));
       end
+      check_apb_reset_values();
       wait_not_busy(4000, status);
       apb_read(ADDR_APPLIED_BASE, value);
-      if (int'(status[12:8]) == new_pinned && value === new_base && status[0]) begin
+      if (status[0] == new_enable && int'(status[12:8]) == new_pinned && value === new_base) begin
         taken++;
         outcome = {outcome, "n"};
+        if (early) begin
+          report_error($sformatf("offset %0.2f ns: command applied, but the APB reset came %0.3f ns after the setup edge",
+                                 offset_ns, apb_reset_asserted_ns - setup_edge_ns));
+        end
         applied_base = new_base;
         applied_pinned = new_pinned;
-      end else if (int'(status[12:8]) == applied_pinned && value === applied_base && status[0]) begin
+        applied_enable = new_enable;
+      end else if (status[0] == applied_enable && int'(status[12:8]) == applied_pinned && value === applied_base) begin
         dropped++;
         outcome = {outcome, "o"};
         if (!aborted && !slverr) begin
-          report_error($sformatf("offset %0d ns: COMMAND write completed but the core kept the old values", step));
+          report_error($sformatf("offset %0.2f ns: COMMAND write completed but the core kept the old values",
+                                 offset_ns));
         end
       end else begin
         outcome = {outcome, "x"};
-        report_error($sformatf("offset %0d ns: core applied a mixture, STATUS %08h APPLIED_BASE %08h (old P %0d base %08h, new P %0d base %08h)",
-                               step, status, value, applied_pinned, applied_base, new_pinned, new_base));
+        report_error($sformatf("offset %0.2f ns: core applied a mixture, STATUS %08h APPLIED_BASE %08h (old %0d, P %0d, base %08h, new %0d, P %0d, base %08h)",
+                               offset_ns, status, value, applied_enable, applied_pinned, applied_base, new_enable,
+                               new_pinned, new_base));
         applied_base = value;
         applied_pinned = int'(status[12:8]);
+        applied_enable = status[0];
       end
       command_window = 0;
       cycles(50);
     end
-    $display("APB reset offsets 0 to 47 ns: %s (n new, o old), %0d applied, %0d dropped", outcome, taken,
-             dropped);
+    $display("APB reset offsets 0.15 to %0.2f ns in %0.2f ns steps: %s (n new, o old), %0d applied, %0d dropped",
+             0.15 + APB_RESET_STEP_NS * real'(APB_RESET_STEPS - 1), APB_RESET_STEP_NS, outcome, taken, dropped);
+    $display("%0d resets asserted within two clk periods of the setup edge", early_steps);
+    if (early_steps == 0) begin
+      report_error("bench: no APB reset asserted within two clk periods of the setup edge");
+    end
+    if (!applied_enable) begin
+      apply_config(1, applied_pinned, applied_base);
+    end
     drain(10000, "APB reset during commands");
   endtask
 
