@@ -721,6 +721,125 @@ module grunion_bvh_tb;
     apb_penable <= 0;
   end
 
+  // APB WAIT STATES
+  // Only accesses whose setup phase starts eight pclk cycles or more after both releases are judged, since the first
+  // cycles of service after a release can add wait states or end in PSLVERR.
+  localparam real WAIT_SETTLE_NS   = 8.0 * PCLK_PERIOD;
+  localparam int  CORE_WAIT_STATES = 4;
+  localparam int  CLASS_APB        = 0;
+  localparam int  CLASS_CORE       = 1;
+  localparam int  CLASS_UNLISTED   = 2;
+
+  real         core_release_ns = 0.0;
+  real         apb_release_ns = 0.0;
+  bit          access_open = 0;
+  bit          access_write;
+  logic [11:0] access_address;
+  real         access_setup_ns;
+  int          access_waits;
+  int          judged_count [3] = '{0, 0, 0};
+  int          judged_min   [3] = '{-1, -1, -1};
+  int          judged_max   [3] = '{-1, -1, -1};
+  bit          judged_read  [logic [11:0]];
+  bit          judged_write [logic [11:0]];
+
+  function automatic int register_class(input logic [11:0] address);
+    case (address)
+      ADDR_ID, ADDR_CTRL, ADDR_PINNED, ADDR_NODE_BASE: return CLASS_APB;
+      ADDR_COMMAND, ADDR_STATUS, ADDR_APPLIED_BASE, ADDR_HITS, ADDR_MISSES, ADDR_REFILLS,
+      ADDR_REPLAYS: return CLASS_CORE;
+      default: return CLASS_UNLISTED;
+    endcase
+  endfunction
+
+  function automatic string register_name(input logic [11:0] address);
+    case (address)
+      ADDR_ID:           return "ID";
+      ADDR_CTRL:         return "CTRL";
+      ADDR_PINNED:       return "PINNED";
+      ADDR_NODE_BASE:    return "NODE_BASE";
+      ADDR_COMMAND:      return "COMMAND";
+      ADDR_STATUS:       return "STATUS";
+      ADDR_APPLIED_BASE: return "APPLIED_BASE";
+      ADDR_HITS:         return "HITS";
+      ADDR_MISSES:       return "MISSES";
+      ADDR_REFILLS:      return "REFILLS";
+      ADDR_REPLAYS:      return "REPLAYS";
+      default:           return $sformatf("unlisted %03h", address);
+    endcase
+  endfunction
+
+  always @(posedge rst_n) core_release_ns = $realtime;
+  always @(posedge presetn) apb_release_ns = $realtime;
+
+  // The interface gives no wait-state count for unlisted addresses, so theirs are only recorded.
+  task automatic judge_wait_states();
+    int kind;
+    int expected;
+    kind = register_class(access_address);
+    expected = kind == CLASS_APB ? 0 : CORE_WAIT_STATES;
+    if (kind != CLASS_UNLISTED && access_waits != expected) begin
+      report_error($sformatf("APB %s of %s: %0d wait states, expected %0d", access_write ? "write" : "read",
+                             register_name(access_address), access_waits, expected));
+    end
+    judged_count[kind]++;
+    if (judged_min[kind] < 0 || access_waits < judged_min[kind]) begin
+      judged_min[kind] = access_waits;
+    end
+    if (access_waits > judged_max[kind]) begin
+      judged_max[kind] = access_waits;
+    end
+    if (access_write) begin
+      judged_write[access_address] = 1;
+    end else begin
+      judged_read[access_address] = 1;
+    end
+  endtask
+
+  // The bus is sampled at the falling pclk edge, half a cycle ahead of the rising edge that it stands for, so that
+  // the count does not depend on the order in which the simulator runs the processes that a rising edge wakes.
+  always @(negedge pclk) begin
+    if (!presetn || !apb_psel) begin
+      access_open = 0;
+    end else if (!apb_penable) begin
+      access_open = 1;
+      access_write = apb_pwrite;
+      access_address = apb_paddr;
+      access_setup_ns = $realtime;
+      access_waits = 0;
+    end else if (access_open && !apb_pready) begin
+      access_waits++;
+    end else if (access_open) begin
+      access_open = 0;
+      if (rst_n && access_setup_ns >= core_release_ns + WAIT_SETTLE_NS &&
+          access_setup_ns >= apb_release_ns + WAIT_SETTLE_NS) begin
+        judge_wait_states();
+      end
+    end
+  end
+
+  task automatic report_wait_states();
+    string text;
+    text = "";
+    for (int kind = 0; kind < 3; kind++) begin
+      text = {text, kind == CLASS_APB ? "APB registers " : kind == CLASS_CORE ? ", core registers " : ", unlisted "};
+      if (judged_count[kind] == 0) begin
+        text = {text, "none"};
+      end else begin
+        text = {text, $sformatf("%0d to %0d over %0d accesses", judged_min[kind], judged_max[kind],
+                                judged_count[kind])};
+      end
+    end
+    $display("APB wait states judged: %s", text);
+  endtask
+
+  task automatic check_judged(input logic [11:0] address);
+    if (!judged_read.exists(address) || !judged_write.exists(address)) begin
+      report_error($sformatf("bench: %s was not both read and written in an access judged for wait states",
+                             register_name(address)));
+    end
+  endtask
+
   // WAITS
   task automatic cycles(input int count);
     repeat (count) @(negedge clk);
@@ -2804,10 +2923,9 @@ module grunion_bvh_tb;
   task automatic test_apb();
     logic [31:0] status;
     logic [31:0] value;
-    bit          slverr;
-    bit          aborted;
     logic [11:0] bad_address [8];
     logic [31:0] bad_command [4];
+    logic [11:0] read_only [6];
     logic [31:0] base;
 
     // reset values
@@ -2837,7 +2955,7 @@ module grunion_bvh_tb;
     apb_expect(0, ADDR_PINNED, 0, 0, 1, 32'd30);
     apb_expect(1, ADDR_PINNED, 32'd0, 0, 0, 0);
     apb_expect(0, ADDR_PINNED, 0, 0, 1, 32'd0);
-    apb_access(1, ADDR_ID, 32'h0, value, slverr, aborted);
+    apb_expect(1, ADDR_ID, ~BLOCK_ID, 1, 0, 0);
     apb_expect(0, ADDR_ID, 0, 0, 1, BLOCK_ID);
 
     // addresses that are not listed
@@ -2882,6 +3000,16 @@ module grunion_bvh_tb;
     apb_expect(0, ADDR_HITS, 0, 0, 1, 32'd23);
     apb_expect(0, ADDR_MISSES, 0, 0, 1, 32'd3);
     apb_expect(0, ADDR_REFILLS, 0, 0, 1, 32'd5);
+    apb_expect(0, ADDR_COMMAND, 0, 0, 1, 32'h0);
+
+    // writes to read-only core registers
+    read_only = '{ADDR_STATUS, ADDR_APPLIED_BASE, ADDR_HITS, ADDR_MISSES, ADDR_REFILLS, ADDR_REPLAYS};
+    foreach (read_only[i]) begin
+      apb_read(read_only[i], value);
+      apb_expect(1, read_only[i], ~value, 1, 0, 0);
+      apb_expect(0, read_only[i], 0, 0, 1, value);
+    end
+    check_applied(1, 2, base);
 
     // responses dropped to replay
     ready_mode[0] = 2;
@@ -2949,6 +3077,19 @@ module grunion_bvh_tb;
     check_apb_reset_values();
     check_applied(1, 9, base ^ 32'h00FF00FF);
     check_counters("apb", 1);
+
+    // every register and unlisted address judged for wait states
+    check_judged(ADDR_ID);
+    check_judged(ADDR_CTRL);
+    check_judged(ADDR_PINNED);
+    check_judged(ADDR_NODE_BASE);
+    check_judged(ADDR_COMMAND);
+    foreach (read_only[i]) begin
+      check_judged(read_only[i]);
+    end
+    foreach (bad_address[i]) begin
+      check_judged(bad_address[i]);
+    end
   endtask
 
   // APB RESET DURING A COMMAND TRANSFER
@@ -3345,6 +3486,7 @@ module grunion_bvh_tb;
     end
     $display("children checked: %0d internal, %0d leaf, %0d empty, %0d with a wrapped index", children_internal,
              children_leaf, children_empty, children_wrapped);
+    report_wait_states();
     finish_run();
   end
 
