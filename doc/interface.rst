@@ -313,10 +313,11 @@ APB registers
 APB follows AMBA 3 APB with ``PREADY`` and ``PSLVERR``. Addresses are byte addresses, and accesses are 32 bits wide.
 Registers marked "APB" live in the ``pclk`` domain and answer without wait states. Registers marked "core" live in the
 ``clk`` domain: the access is carried across by a request and acknowledge handshake and finishes with four wait
-states at the clock periods of Clocks and resets. An access to a core register while the core is in reset finishes
-with ``PSLVERR`` = 1, a write then has no effect and a read returns 0. An access to an address that is not listed
-finishes with ``PSLVERR`` = 1 and reads 0. A write to a read-only register finishes with ``PSLVERR`` and changes
-nothing.
+states at the clock periods of Clocks and resets. A ``COMMAND`` write while ``BUSY`` is set crosses too. Accesses
+that fail on their own terms are refused in the ``pclk`` domain without wait states and with ``PSLVERR`` = 1, and
+change nothing: an access to a core register while the core is in reset (a read then returns 0), a write to a
+read-only register, a ``COMMAND`` write of a value other than 1 to 3, and an access to an address that is not
+listed (which reads 0).
 
 .. list-table::
    :header-rows: 1

@@ -707,10 +707,12 @@ module grunion_bvh_tb;
 
   // APB MONITOR
   int  pclk_count = 0;
-  real apb_setup_edge_ns;   // edge at which the slave samples the last access's setup phase
+  real pclk_edge_ns = 0.0;   // last rising pclk edge
+  real apb_setup_edge_ns;    // edge at which the slave samples the last access's setup phase
 
   always @(posedge pclk) begin
     pclk_count++;
+    pclk_edge_ns = $realtime;
     if (!presetn && apb_pready && pclk_count > 3) begin
       report_error("apb_pready high during APB reset");
     end
@@ -722,33 +724,58 @@ module grunion_bvh_tb;
   end
 
   // APB WAIT STATES
-  // Only accesses whose setup phase starts eight pclk cycles or more after both releases are judged, since the first
-  // cycles of service after a release can add wait states or end in PSLVERR.
-  localparam real WAIT_SETTLE_NS   = 8.0 * PCLK_PERIOD;
-  localparam int  CORE_WAIT_STATES = 4;
-  localparam int  CLASS_APB        = 0;
-  localparam int  CLASS_CORE       = 1;
-  localparam int  CLASS_UNLISTED   = 2;
+  // Every completed access is judged by its class, except where the interface gives no figure: core register and
+  // unlisted accesses that start within eight pclk cycles of an APB reset release, and core register accesses that
+  // start within three pclk cycles of a core reset assertion. Near a release the interface's first cycles of service
+  // apply, counted from the rising edge at which the setup phase begins.
+  localparam real WAIT_SETTLE_NS    = 8.0 * PCLK_PERIOD;
+  localparam real REFUSAL_SETTLE_NS = 3.0 * PCLK_PERIOD;
+  localparam int  CORE_WAIT_STATES  = 4;
+  localparam int  CLASS_APB         = 0;
+  localparam int  CLASS_UNLISTED    = 1;
+  localparam int  CLASS_READ_ONLY   = 2;   // write to a read-only core register
+  localparam int  CLASS_BAD_COMMAND = 3;   // COMMAND write of a value other than 1 to 3
+  localparam int  CLASS_CORE_RESET  = 4;   // core register while the core is in reset
+  localparam int  CLASS_CROSSING    = 5;   // core register access carried across
+  localparam int  CLASS_COUNT       = 6;
 
+  real         core_assert_ns = 0.0;
   real         core_release_ns = 0.0;
   real         apb_release_ns = 0.0;
+  int          core_release_edge = 0;
+  int          apb_release_edge = 0;
   bit          access_open = 0;
   bit          access_write;
   logic [11:0] access_address;
-  real         access_setup_ns;
+  logic [31:0] access_wdata;
+  real         access_start_ns;     // rising edge at which the setup phase begins
+  int          access_start_edge;
   int          access_waits;
-  int          judged_count [3] = '{0, 0, 0};
-  int          judged_min   [3] = '{-1, -1, -1};
-  int          judged_max   [3] = '{-1, -1, -1};
+  int          judged_count [CLASS_COUNT] = '{default: 0};
+  int          judged_min   [CLASS_COUNT] = '{default: -1};
+  int          judged_max   [CLASS_COUNT] = '{default: -1};
+  int          busy_refusals = 0;
   bit          judged_read  [logic [11:0]];
   bit          judged_write [logic [11:0]];
 
-  function automatic int register_class(input logic [11:0] address);
+  function automatic int access_class(input bit write, input logic [11:0] address, input logic [31:0] wdata);
     case (address)
       ADDR_ID, ADDR_CTRL, ADDR_PINNED, ADDR_NODE_BASE: return CLASS_APB;
-      ADDR_COMMAND, ADDR_STATUS, ADDR_APPLIED_BASE, ADDR_HITS, ADDR_MISSES, ADDR_REFILLS,
-      ADDR_REPLAYS: return CLASS_CORE;
+      ADDR_COMMAND: return (write && (wdata < 32'd1 || wdata > 32'd3)) ? CLASS_BAD_COMMAND : CLASS_CROSSING;
+      ADDR_STATUS, ADDR_APPLIED_BASE, ADDR_HITS, ADDR_MISSES, ADDR_REFILLS,
+      ADDR_REPLAYS: return write ? CLASS_READ_ONLY : CLASS_CROSSING;
       default: return CLASS_UNLISTED;
+    endcase
+  endfunction
+
+  function automatic string class_name(input int kind);
+    case (kind)
+      CLASS_APB:         return "APB registers";
+      CLASS_UNLISTED:    return "unlisted";
+      CLASS_READ_ONLY:   return "read-only writes";
+      CLASS_BAD_COMMAND: return "COMMAND values";
+      CLASS_CORE_RESET:  return "core in reset";
+      default:           return "carried across";
     endcase
   endfunction
 
@@ -769,25 +796,156 @@ module grunion_bvh_tb;
     endcase
   endfunction
 
-  always @(posedge rst_n) core_release_ns = $realtime;
-  always @(posedge presetn) apb_release_ns = $realtime;
+  // The release edges are taken from pclk_count, so edge 1 is the first rising pclk edge after the release.
+  always @(negedge rst_n) core_assert_ns = $realtime;
 
-  // The interface gives no wait-state count for unlisted addresses, so theirs are only recorded.
-  task automatic judge_wait_states();
-    int kind;
-    int expected;
-    kind = register_class(access_address);
-    expected = kind == CLASS_APB ? 0 : CORE_WAIT_STATES;
-    if (kind != CLASS_UNLISTED && access_waits != expected) begin
-      report_error($sformatf("APB %s of %s: %0d wait states, expected %0d", access_write ? "write" : "read",
-                             register_name(access_address), access_waits, expected));
+  always @(posedge rst_n) begin
+    core_release_ns = $realtime;
+    core_release_edge = pclk_count;
+  end
+
+  always @(posedge presetn) begin
+    apb_release_ns = $realtime;
+    apb_release_edge = pclk_count;
+  end
+
+  // FIRST CYCLE OF SERVICE
+  // Outcomes of accesses whose setup phase begins at edges 0 to 3 after a release, by wait states (15 or more in the
+  // last bin). The third row has no figure in the interface and is only recorded.
+  localparam int SERVICE_APB_RESET  = 0;   // APB registers after an APB reset
+  localparam int SERVICE_CORE_RESET = 1;   // core registers after a core reset
+  localparam int SERVICE_CORE_APB   = 2;   // core registers after an APB reset
+
+  int service_served  [3][4][16] = '{default: '{default: '{default: 0}}};
+  int service_refused [3][4][16] = '{default: '{default: '{default: 0}}};
+
+  task automatic record_service(input int row, input int start_edge);
+    int waits;
+    if (start_edge < 0 || start_edge > 3) begin
+      return;
     end
+    waits = access_waits > 15 ? 15 : access_waits;
+    if (apb_pslverr) begin
+      service_refused[row][start_edge][waits]++;
+    end else begin
+      service_served[row][start_edge][waits]++;
+    end
+  endtask
+
+  function automatic string service_row_name(input int row);
+    case (row)
+      SERVICE_APB_RESET:  return "APB registers after an APB reset";
+      SERVICE_CORE_RESET: return "core registers after a core reset";
+      default:            return "core registers after an APB reset";
+    endcase
+  endfunction
+
+  task automatic report_service();
+    string text;
+    for (int row = 0; row < 3; row++) begin
+      text = "";
+      for (int start_edge = 0; start_edge < 4; start_edge++) begin
+        text = {text, $sformatf(" | edge %0d:", start_edge)};
+        for (int waits = 0; waits < 16; waits++) begin
+          if (service_served[row][start_edge][waits] > 0) begin
+            text = {text, $sformatf(" %0d served after %0d", service_served[row][start_edge][waits], waits)};
+          end
+          if (service_refused[row][start_edge][waits] > 0) begin
+            text = {text, $sformatf(" %0d PSLVERR after %0d", service_refused[row][start_edge][waits], waits)};
+          end
+        end
+      end
+      $display("FIRST SERVICE %s%s", service_row_name(row), text);
+    end
+  endtask
+
+  task automatic check_service(input int row);
+    int count;
+    for (int start_edge = 0; start_edge < 4; start_edge++) begin
+      count = 0;
+      for (int waits = 0; waits < 16; waits++) begin
+        count += service_served[row][start_edge][waits] + service_refused[row][start_edge][waits];
+      end
+      if (count == 0) begin
+        report_error($sformatf("bench: no access began at edge %0d for %s", start_edge, service_row_name(row)));
+      end
+    end
+  endtask
+
+  // JUDGEMENT
+  // Core registers are refused up to edge 1 after a core reset release and served from edge 3, and edge 2 can do
+  // either. APB registers take wait states until edge 2 after an APB reset release.
+  task automatic judge_wait_states();
+    int  kind;
+    int  apb_edge;
+    int  core_edge;
+    bit  apb_settled;
+    bit  refused;
+    int  expected;
+    string operation;
+    operation = "read";
+    if (access_write) begin
+      operation = "write";
+    end
+    kind = access_class(access_write, access_address, access_wdata);
+    apb_edge = access_start_edge - apb_release_edge;
+    core_edge = access_start_edge - core_release_edge;
+    apb_settled = access_start_ns >= apb_release_ns + WAIT_SETTLE_NS;
+    refused = 0;
+    if (kind == CLASS_APB) begin
+      record_service(SERVICE_APB_RESET, apb_edge);
+      if (apb_edge < 0) begin
+        return;
+      end
+      expected = apb_edge < 2 ? 2 - apb_edge : 0;
+    end else if (kind == CLASS_UNLISTED) begin
+      if (!apb_settled) begin
+        return;
+      end
+      expected = 0;
+      refused = 1;
+    end else begin
+      if (kind == CLASS_CROSSING && rst_n && access_start_ns >= core_assert_ns + REFUSAL_SETTLE_NS) begin
+        if (apb_settled) begin
+          record_service(SERVICE_CORE_RESET, core_edge);
+        end
+        if (core_edge > 8) begin
+          record_service(SERVICE_CORE_APB, apb_edge);
+        end
+      end
+      if (!apb_settled || access_start_ns < core_assert_ns + REFUSAL_SETTLE_NS) begin
+        return;
+      end
+      if (!rst_n || core_edge <= 1 || (core_edge == 2 && access_waits == 0 && apb_pslverr)) begin
+        kind = CLASS_CORE_RESET;
+      end
+      expected = kind == CLASS_CROSSING ? CORE_WAIT_STATES : 0;
+      refused = kind != CLASS_CROSSING;
+    end
+
+    if (access_waits != expected) begin
+      report_error($sformatf("APB %s of %s (%s, edge %0d after presetn, %0d after rst_n): %0d wait states, expected %0d",
+                             operation, register_name(access_address), class_name(kind), apb_edge, core_edge,
+                             access_waits, expected));
+    end
+    if (refused && !apb_pslverr) begin
+      report_error($sformatf("APB %s of %s (%s): finished without PSLVERR", operation, register_name(access_address),
+                             class_name(kind)));
+    end
+    if (refused && !access_write && apb_prdata !== 32'd0) begin
+      report_error($sformatf("APB read of %s (%s): %08h, expected 0", register_name(access_address),
+                             class_name(kind), apb_prdata));
+    end
+
     judged_count[kind]++;
     if (judged_min[kind] < 0 || access_waits < judged_min[kind]) begin
       judged_min[kind] = access_waits;
     end
     if (access_waits > judged_max[kind]) begin
       judged_max[kind] = access_waits;
+    end
+    if (kind == CLASS_CROSSING && access_write && apb_pslverr) begin
+      busy_refusals++;
     end
     if (access_write) begin
       judged_write[access_address] = 1;
@@ -797,32 +955,34 @@ module grunion_bvh_tb;
   endtask
 
   // The bus is sampled at the falling pclk edge, half a cycle ahead of the rising edge that it stands for, so that
-  // the count does not depend on the order in which the simulator runs the processes that a rising edge wakes.
+  // the count does not depend on the order in which the simulator runs the processes that a rising edge wakes. A
+  // setup phase is taken even while presetn is low, for an access that begins at edge 0.
   always @(negedge pclk) begin
-    if (!presetn || !apb_psel) begin
+    if (!apb_psel) begin
       access_open = 0;
     end else if (!apb_penable) begin
       access_open = 1;
       access_write = apb_pwrite;
       access_address = apb_paddr;
-      access_setup_ns = $realtime;
+      access_wdata = apb_pwdata;
+      access_start_ns = pclk_edge_ns;
+      access_start_edge = pclk_count;
       access_waits = 0;
+    end else if (!presetn) begin
+      access_open = 0;
     end else if (access_open && !apb_pready) begin
       access_waits++;
     end else if (access_open) begin
       access_open = 0;
-      if (rst_n && access_setup_ns >= core_release_ns + WAIT_SETTLE_NS &&
-          access_setup_ns >= apb_release_ns + WAIT_SETTLE_NS) begin
-        judge_wait_states();
-      end
+      judge_wait_states();
     end
   end
 
   task automatic report_wait_states();
     string text;
     text = "";
-    for (int kind = 0; kind < 3; kind++) begin
-      text = {text, kind == CLASS_APB ? "APB registers " : kind == CLASS_CORE ? ", core registers " : ", unlisted "};
+    for (int kind = 0; kind < CLASS_COUNT; kind++) begin
+      text = {text, kind == 0 ? "" : ", ", class_name(kind), " "};
       if (judged_count[kind] == 0) begin
         text = {text, "none"};
       end else begin
@@ -830,13 +990,25 @@ module grunion_bvh_tb;
                                 judged_count[kind])};
       end
     end
-    $display("APB wait states judged: %s", text);
+    $display("APB wait states judged: %s, %0d COMMAND writes of 1 to 3 refused", text, busy_refusals);
+    report_service();
   endtask
 
   task automatic check_judged(input logic [11:0] address);
     if (!judged_read.exists(address) || !judged_write.exists(address)) begin
       report_error($sformatf("bench: %s was not both read and written in an access judged for wait states",
                              register_name(address)));
+    end
+  endtask
+
+  task automatic check_classes();
+    for (int kind = 0; kind < CLASS_COUNT; kind++) begin
+      if (judged_count[kind] == 0) begin
+        report_error($sformatf("bench: no access of class %s judged for wait states", class_name(kind)));
+      end
+    end
+    if (busy_refusals == 0) begin
+      report_error("bench: no COMMAND write refused while BUSY judged for wait states");
     end
   endtask
 
@@ -872,13 +1044,14 @@ module grunion_bvh_tb;
   localparam real APB_DRIVE_NS = 0.1;
 
   task automatic agent_apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit slverr, output bit aborted);
+                                  input bit in_reset, output logic [31:0] rdata, output bit slverr,
+                                  output bit aborted);
     int waited;
     rdata = 32'd0;
     slverr = 0;
     aborted = 0;
     @(posedge pclk);
-    while (!presetn) begin
+    while (!presetn && !in_reset) begin
       @(posedge pclk);
     end
     #(APB_DRIVE_NS);
@@ -1108,6 +1281,8 @@ module grunion_bvh_tb;
 
   // RESETS
   real apb_reset_asserted_ns;
+  real core_release_due_ns;
+  real apb_release_due_ns;
 
   // Asserts a reset away from the clock edges, at a random phase of the other clock.
   // With aligned set, the pulse starts the given delay after the next rising pclk edge.
@@ -1119,6 +1294,7 @@ module grunion_bvh_tb;
       @(negedge clk);
       #(clk_period * (0.1 + 0.3 * real'(random_below(100)) / 100.0));
     end
+    core_release_due_ns = $realtime + length_ns;
     rst_n = 0;
     $display("core reset asserted at %0.3f ns for %0.1f ns", $realtime, length_ns);
     #(length_ns);
@@ -1135,6 +1311,7 @@ module grunion_bvh_tb;
       @(negedge pclk);
       #(PCLK_PERIOD * (0.1 + 0.3 * real'(random_below(100)) / 100.0));
     end
+    apb_release_due_ns = $realtime + length_ns;
     presetn = 0;
     apb_reset_asserted_ns = $realtime;
     $display("APB reset asserted at %0.3f ns for %0.1f ns", $realtime, length_ns);
@@ -1254,6 +1431,7 @@ module grunion_bvh_tb;
   bit          apb_post_write;
   logic [11:0] apb_post_address;
   logic [31:0] apb_post_wdata;
+  bit          apb_post_in_reset = 0;   // start at the next edge even while presetn is low
   logic [31:0] apb_done_rdata;
   bit          apb_done_slverr;
   bit          apb_done_aborted;
@@ -1278,7 +1456,8 @@ module grunion_bvh_tb;
     bit          aborted;
     forever begin
       wait (apb_posted != apb_finished);
-      agent_apb_access(apb_post_write, apb_post_address, apb_post_wdata, rdata, slverr, aborted);
+      agent_apb_access(apb_post_write, apb_post_address, apb_post_wdata, apb_post_in_reset, rdata, slverr,
+                       aborted);
       apb_done_rdata = rdata;
       apb_done_slverr = slverr;
       apb_done_aborted = aborted;
@@ -2473,6 +2652,46 @@ module grunion_bvh_tb;
     end
   endtask
 
+  // Posts an access whose setup phase begins at the given pclk edge after the release of the reset now asserted.
+  // At edge 0 the master starts while the reset is still asserted, so the agent must not wait for presetn then.
+  task automatic access_at_edge(input bit core, input int start_edge, input bit write, input logic [11:0] address,
+                                input logic [31:0] wdata, output logic [31:0] rdata, output bit slverr,
+                                output bit aborted);
+    real release_ns;
+    if (core) begin
+      wait (!rst_n);
+    end else begin
+      wait (!presetn);
+    end
+    release_ns = core ? core_release_due_ns : apb_release_due_ns;
+    if (start_edge == 0) begin
+      @(posedge pclk);
+      while ($realtime + 2.0 * PCLK_PERIOD <= release_ns) begin
+        @(posedge pclk);
+      end
+    end else begin
+      if (core) begin
+        wait (rst_n);
+      end else begin
+        wait (presetn);
+      end
+      pclk_cycles(start_edge - 1);
+    end
+    apb_post_in_reset = !core && start_edge == 0;
+    apb_access(write, address, wdata, rdata, slverr, aborted);
+    apb_post_in_reset = 0;
+  endtask
+
+  // The core monitor samples rst_n at the clk edge itself, so a core reset that asserts or releases in the same
+  // picosecond as a clk edge races with it. The sweep below moves such a pulse 25 ps later until it is clear.
+  function automatic bit near_clk_edge(input real at_ns);
+    longint phase_ps;
+    phase_ps = (longint'($rtoi(at_ns * 1000.0 + 0.5)) - longint'($rtoi(clk_offset_ns * 1000.0 + 0.5))) %
+               longint'(period_ps);
+    return phase_ps < 10 || phase_ps > longint'(period_ps) - 10 ||
+           (phase_ps > longint'(clk_half_ps) - 10 && phase_ps < longint'(clk_half_ps) + 10);
+  endfunction
+
   task automatic test_resets();
     logic [31:0] rdata;
     bit          slverr;
@@ -2485,6 +2704,9 @@ module grunion_bvh_tb;
     int          treelet;
     int          accepted_before;
     string       outcome;
+    logic [11:0] core_read [7];
+    logic [11:0] address;
+    real         delay;
 
     for (int round = 0; round < 3; round++) begin
       random_traffic();
@@ -2620,6 +2842,33 @@ module grunion_bvh_tb;
     $display("core reset offsets 0 to 59 ns into an APPLY write: %s (k completed, e PSLVERR)", outcome);
     drain(10000, "core reset during commands");
     check_counters("core reset during commands", 0);
+
+    // first cycles of service, a core register read at edges 0 to 3 after releases at 20 phases of pclk
+    core_read = '{ADDR_STATUS, ADDR_APPLIED_BASE, ADDR_HITS, ADDR_MISSES, ADDR_REFILLS, ADDR_REPLAYS, ADDR_COMMAND};
+    for (int start_edge = 0; start_edge < 4; start_edge++) begin
+      outcome = "";
+      for (int phase = 0; phase < 20; phase++) begin
+        address = core_read[(phase + start_edge) % 7];
+        @(posedge pclk);
+        delay = 0.125 + 0.25 * real'(phase);
+        while (near_clk_edge($realtime + PCLK_PERIOD + delay) ||
+               near_clk_edge($realtime + PCLK_PERIOD + delay + RESET_NS)) begin
+          delay += 0.025;
+        end
+        start_core_reset_at(RESET_NS, delay);
+        access_at_edge(1, start_edge, 0, address, 32'd0, rdata, slverr, aborted);
+        if (aborted || (!slverr && rdata !== (address == ADDR_STATUS ? 32'h1 : 32'h0))) begin
+          report_error($sformatf("read of %s at edge %0d after a core reset: %08h, PSLVERR %0d",
+                                 register_name(address), start_edge, rdata, slverr));
+        end
+        outcome = {outcome, slverr ? "e" : "k"};
+        wait_resets();
+        cycles(20);
+      end
+      $display("core register read at edge %0d after 20 core reset releases: %s (k served, e PSLVERR)", start_edge,
+               outcome);
+    end
+    check_service(SERVICE_CORE_RESET);
   endtask
 
   // COMMANDS UNDER TRAFFIC
@@ -3090,6 +3339,7 @@ module grunion_bvh_tb;
     foreach (bad_address[i]) begin
       check_judged(bad_address[i]);
     end
+    check_classes();
   endtask
 
   // APB RESET DURING A COMMAND TRANSFER
@@ -3117,6 +3367,9 @@ module grunion_bvh_tb;
     bit          first_slverr;
     bit          first_aborted;
     string       outcome;
+    bit          first_write [8];
+    logic [11:0] first_address [8];
+    logic [31:0] first_data [8];
     set_l1(20, 80);
     new_base = random_base();
     while (new_base == 32'd0 || new_base == 32'hFFFFFFFF) begin
@@ -3202,6 +3455,25 @@ module grunion_bvh_tb;
       apply_config(1, applied_pinned, applied_base);
     end
     drain(10000, "APB reset during commands");
+
+    // first cycles of service, an APB register access at edges 0 to 3 after releases at eight phases of pclk
+    first_write = '{0, 0, 0, 0, 1, 1, 1, 0};
+    first_address = '{ADDR_ID, ADDR_CTRL, ADDR_PINNED, ADDR_NODE_BASE, ADDR_CTRL, ADDR_PINNED, ADDR_NODE_BASE, ADDR_ID};
+    first_data = '{BLOCK_ID, 32'h1, 32'h0, 32'h0, 32'h1, 32'h0, 32'h0, BLOCK_ID};
+    for (int start_edge = 0; start_edge < 4; start_edge++) begin
+      for (int phase = 0; phase < 8; phase++) begin
+        start_apb_reset(RESET_NS, 1, 0.125 + 0.6 * real'(phase));
+        access_at_edge(0, start_edge, first_write[phase], first_address[phase], first_data[phase], rdata, slverr,
+                       aborted);
+        if (aborted || slverr || (!first_write[phase] && rdata !== first_data[phase])) begin
+          report_error($sformatf("access %0d to %s at edge %0d after an APB reset: %08h, PSLVERR %0d, aborted %0d",
+                                 phase, register_name(first_address[phase]), start_edge, rdata, slverr, aborted));
+        end
+        wait_resets();
+        pclk_cycles(4);
+      end
+    end
+    check_service(SERVICE_APB_RESET);
   endtask
 
   // PROTOCOL COUNTEREXAMPLES
