@@ -31,12 +31,12 @@ set_output_delay {*}$outside -max 3000 $core_scan_outputs
 set_output_delay {*}$outside -min 0 $core_scan_outputs
 
 # TEST CONTROLS
-# scan_en and test_mode switch in this mode, so the shift and the capture paths are both timed. They are launched
-# at the mean clock arrival with nothing outside: their paths into chain 15 and the APB side's reset fall under the
-# crossing bound below, which counts that arrival (443 ps at SS in run top-95) and leaves about 450 ps for the pin
-# and the path of about 360 ps.
+# scan_en and test_mode switch in this mode, so the shift and the capture paths are both timed. They keep only
+# 50 ps outside: their paths into chain 15 and the APB side's reset fall under the crossing bound below, which counts
+# from the mean clock arrival (443 ps at SS in run top-95) and leaves about 450 ps for the pin and the path of about
+# 360 ps.
 set test_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -max 0 $test_controls
+set_input_delay {*}$outside -max 50 $test_controls
 set_input_delay {*}$outside -min 0 $test_controls
 
 # APB CHAIN

@@ -293,13 +293,13 @@ output.
        2,500 ps and chain 15 at 1,500 ps on ``pclk``
    * - ``shift``
      - both 10 ns
-     - every data port 3,000 ps on its own domain's clock, ``scan_en`` and ``test_mode`` 0 ps on ``clk``
+     - every data port 3,000 ps on its own domain's clock, ``scan_en`` and ``test_mode`` 50 ps on ``clk``
 
 Scan runs at the shift rate only, for both the shift and the capture cycles, and ``shift`` times both with
-``scan_en`` and ``test_mode`` free. The tester must drive both no later than the clock's mean arrival at the
+``scan_en`` and ``test_mode`` free. The tester must drive both within 50 ps of the clock's mean arrival at the
 registers (the port budgets' reference, about 440 ps after the ``clk`` pin's edge at SS). Their paths into chain 15
-and the APB side's reset fall under the crossing bound of one core period, which counts that arrival, so no time
-is left outside.
+and the APB side's reset fall under the crossing bound of one core period, which counts from that arrival, so
+little time is left outside.
 
 Every exception, with its reason:
 

@@ -54,6 +54,14 @@ scheme = "synchroniser"
 from = ["u_cdc_handshake.request_level", "u_cdc_handshake.acknowledge_level", "bank_reset[0]", "u_apb_reset.stage[1]"]
 reason = "request and acknowledge levels of the handshake, and each side's settled reset, one sync_cell each"
 
+# In shift test_mode is free, and when it is high both synchronizers' bypass takes the reset pins straight to the
+# registers of either clock. The tester changes rst_n, presetn and test_mode only while the clocks are stopped.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "presetn", "test_mode"]
+reason = "test mode: the reset synchronizers' bypass passes the reset pins to the registers of both clocks, and the tester changes these pins only with the clocks stopped"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.access", "u_apb_regs.staged_base", "u_apb_regs.staged_enable", "u_apb_regs.staged_pinned"]
@@ -72,9 +80,8 @@ odb = "$top_dir/6_final.odb"
 gds = "$top_dir/6_final.gds"
 
 # PORTS OUTSIDE THE SPECIFICATION'S BUDGETS
-# The chains keep 300 ps on each side in func. scan_en and test_mode are held low there, and in shift they are
-# launched at the mean clock arrival with nothing outside, so that their paths into the pclk domain stay within the
-# crossing bound.
+# The chains keep 300 ps on each side in func. scan_en and test_mode are held low there, and in shift they keep
+# 50 ps outside, so that their paths into the pclk domain stay within the crossing bound.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -98,14 +105,14 @@ load_ff = 4.0
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.05]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "test_mode"
 modes = ["shift"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.05]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
