@@ -335,56 +335,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
     $round [llength $paths] $hold_target [llength $chosen] [worst_slack max] [worst_slack min]]
 }
 
-# RESPONSE TRIM
-# The response group is balanced RESPONSE_SKEW after the spine's other groups on placement estimates, so that the
-# ready inputs have room. In run top-95 it came early on extraction instead: its mean arrival at SS was 449.6 ps,
-# before the register that the port budgets count from (454.3 ps), and the ready input into u_rsp_port0/rsp_valid
-# missed by 11.3 ps after the swaps above. The buffers of the delay chain in front of its tap therefore take their
-# RVT masters, one at a time from the spine's side, while each swap raises the worst setup slack at SS and leaves
-# hold above trim_hold_floor. The first swap that does not is taken back and ends the trim, since every later one
-# also delays the node outputs that the response registers launch. The trim comes last, so that the lookup's paths,
-# which the threshold swap closes, no longer set the worst slack.
-set response_chain {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clk_delay_response_(\d+)$} [$inst getName] -> index]} {
-    lappend response_chain [list $index [$inst getName]]
-  }
-}
-set response_chain [lmap entry [lsort -integer -increasing -index 0 $response_chain] {lindex $entry 1}]
-if {![llength $response_chain]} {
-  error "the response tap has no delay chain to trim"
-}
-set response_setup [worst_slack max]
-foreach name $response_chain {
-  set cell [get_cells $name]
-  set master [get_property $cell ref_name]
-  set twin [flavor_twin $master R]
-  if {$twin eq ""} continue
-  replace_cell $cell $twin
-  set setup [worst_slack max]
-  set hold [worst_slack min]
-  lassign [tap_skew $spine_clock_pins $bank_ss] skew latest
-  if {$setup <= $response_setup || $hold < $trim_hold_floor} {
-    replace_cell $cell $master
-    puts [format "RESPONSE TRIM %s back to %s: setup %.1f ps, hold %.1f ps" $name $master $setup $hold]
-    break
-  }
-  set response_setup $setup
-  dict set objects $name $cell
-  if {![dict exists $swapped $name]} {
-    dict set swapped $name $master
-  }
-  puts [format "RESPONSE TRIM %s to %s: response group %.1f ps at SS, setup %.1f ps, hold %.1f ps, skew %.1f ps" \
-    $name $twin [tap_mean $block clk_tap_response] $setup $hold $skew]
-}
-
 # SKEW TRIM
 # The useful skew of the clock tree stage spends 70 of the clock plan's 100 ps (the fill rows 40 ps early, the
 # second hit-buffer entries behind their gate 30 ps late), so the tree's own spread decides the rest. In run top-95
 # the tap report read 100.1 ps at SS, from u_fill_steer/bank_fill_row[6] (381.0 ps) to
 # u_lookup/g_buffer[0].second_entry[8] (481.1 ps). While the skew is over trim_target, the buffer that drives the
 # latest register's clock pin takes its SLVT master, if setup stays at its value before and hold above
-# trim_hold_floor. A step that finds no such buffer, or breaks either limit, is taken back and ends the trim.
+# trim_hold_floor. A step that finds no such buffer, or breaks either limit, is taken back and ends the trim. The
+# response group is not trimmed: this session's port budgets count from a later reference register than the
+# sign-off's (454.3 against 436.7 ps at SS in top-95), so a delay that the stage reads as a gain on the ready inputs
+# costs the node outputs as much in sign-off.
 set skew_setup [worst_slack max]
 for {set step 1} {$step <= 4} {incr step} {
   lassign [tap_skew $spine_clock_pins $bank_ss] skew latest
