@@ -338,12 +338,16 @@ the note Slot protocol models, or a flow run. A run marked planned does not exis
        turn passes to the port that waited. A shared miss still joins on port 0's claim. The specification (Lookup)
        and the Interface note (Where requests meet) state the bound of at most five other treelets ahead of a miss.
      - Bench run pairs, claim turn phases (38 other treelets ahead on the old lookup, 5 and 4 with the turn), and
-       the reference model's test of claims in turn. Run top-95 for the lookup's decision at SS.
+       the reference model's test of claims in turn. Run top-95: the lookup's paths came to -30.1 ps on extraction
+       before the swap stage, which closed them; sign-off setup +0.4 ps at SS.
    * - R5-2
      - ``scan_en`` and ``test_mode`` were held constant in both modes at the top, so no check covered ``scan_en``
        from its pin to the spine's scan flops, its clock gates and the partitions' ``scan_en`` pins, nor
        ``test_mode`` through the synchronizers' bypass.
      - medium
-     - ``scan_en`` is free in ``func`` with 300 ps outside, as the partition's own constraints time it, and
-       ``test_mode`` is free in ``shift`` within the 943 ps bound of the reset pins.
-     - Run top-95, sign-off at SS and FF in both modes.
+     - Scan runs at the shift rate only, as the requirements' modes allow. Both pins stay low in ``func`` and are
+       free in ``shift`` with 50 ps outside on ``clk``, so the shift and capture paths, the scan enable tree and the
+       bypass are timed with hold. The reset pins' crossings through the bypass in ``shift`` are listed for the
+       sign-off. Timing ``scan_en`` at the core period in ``func`` was tried first and failed at
+       placement (trial top-95a), because the south partitions take it 330 um from the pin.
+     - Run top-95: shift setup +54.5 ps at SS and hold +2.9 ps at FF in sign-off, flat timing +48.6 ps (flat-21).

@@ -7,12 +7,13 @@ APB master. These notes give what a chip team needs to place and connect it. The
 specified in the note Interface, and the partition's port budgets in the note Partition budgets.
 
 The block is not signed off. Release 1.0 is commit 17ebf6b, built by its release run (``make release`` on a clean
-checkout; runs bank-29, top-74, flat-11 and handoff-02). The latest full run is top-90 (``make -k`` of the sign-off
-targets on a clone of d727593 from the global route of top-86, commit 7cc8fb9, with the partition as bank-31), whose
-figures this note gives where it names no other run. Every check of the partition passes, and its verdict is open on
-the die-area goal alone. In the top's last sign-off of top-90 (SIGNOFF OPEN), setup and hold are met at every
-corner, the clock checks pass, and routing, DRC and LVS are clean; it stays open on the slew of corridor spans, the
-IR drop at the partitions' lumped terminals and the die-area goal. Where a figure below names an earlier run, it has not been measured again. Figures
+checkout; runs bank-29, top-74, flat-11 and handoff-02). The latest full run is top-95 (the top laid out from
+synthesis with the claim turn of 4177473 and the swap stage of e7cf9c8, on the partition as bank-33, signed off with
+the constraints of 0ae28b9), whose figures this note gives where it names no other run. Every check of the
+partition passes, and its verdict is open on the die-area goal alone. In the top's sign-off of top-95 (SIGNOFF
+OPEN), setup and hold are met at every corner in both modes, the clock checks pass, and routing, DRC and LVS are
+clean; it stays open on the slew of corridor spans, the IR drop at the partitions' lumped terminals and the die-area
+goal. Where a figure below names an earlier run, it has not been measured again. Figures
 at the top rest on the partition's views and on the SRAM's typical-only view, so every top figure below is an
 estimate.
 
@@ -189,7 +190,7 @@ The port budgets (613 ps outside for the traversal ports, 425 ps for fill and mi
 mean clock arrival at the block's registers, after the ``clk`` or ``pclk`` pin. The clock at the traversal units'
 and the L1's own port flops must therefore arrive at the block's clock pin arrival plus this mean. The mean is the
 midpoint of the early and late arrival, and the figures are the reference registers' arrivals in the sign-off of
-top-90 on extraction (equal in top-88):
+top-95 on extraction:
 
 .. list-table::
    :header-rows: 1
@@ -199,26 +200,26 @@ top-90 on extraction (equal in top-88):
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 401.7
-     - 307.1
-     - 253.7
+     - 403.2
+     - 309.3
+     - 256.3
    * - ``pclk``
-     - 85.1
-     - 62.0
-     - 49.3
+     - 86.1
+     - 62.6
+     - 49.7
 
-Sign-off holds every port register within 5% of the period (47.2 ps) of the mean, and this passes in top-90 (31.6 ps)
-with the response registers clocked 30 ps after the spine's target and their taken flags 20 ps after those (in
+Sign-off holds every port register within 5% of the period (47.2 ps) of the mean, and this passes in top-95 (45.8 ps;
+top-90: 31.6 ps) with the response registers balanced 30 ps after the spine's target on placement estimates and their taken flags 20 ps after those (in
 top-86 the flags came 41 ps after the response registers on extraction and stood 52.8 ps after the mean) (at 60 ps, in top-71, they stood up to 55.7 ps after
 the mean and the item failed; Specification, section Clock plan). The tap report on the extracted top
 (``build/grunion_bvh/reports/6_taps.rpt``) gives the same tree on the late edge, with the 5% derate: the mean over
-the spine's 6,903 flops is 431.1 ps at SS and 271.7 ps at FF, and the taps at the partitions' clock pins are at 186.4
-to 193.7 ps and 123.9 to 129.9 ps (top-88; the tap report of top-90 gives the same spread, insertion and skew).
+the spine's 6,904 flops is 432.9 ps at SS and 274.6 ps at FF, and the taps at the partitions' clock pins are at 183.2
+to 195.3 ps and 121.5 to 131.5 ps (top-95).
 
 A mismatch between the chip's arrival at a unit's flops and this mean moves the unit's edge against the budget
 picosecond for picosecond. A unit clock that arrives early by some time takes that time from setup at the block's
 outputs and from hold at the block's inputs, and a late one takes it from setup at the inputs and hold at the
-outputs. The slack at the block's ports in the sign-off of top-90 (``scripts/port_slack.py`` on its timing facts)
+outputs. The slack at the block's ports in the sign-off of top-95 (``scripts/port_slack.py`` on its timing facts)
 sets the tolerance that is left today:
 
 .. list-table::
@@ -232,31 +233,31 @@ sets the tolerance that is left today:
      - Early, SS / FF
      - Late, SS / FF
    * - Traversal
-     - 8.8 / 109.9
-     - 35.1 / 16.0
-     - 11.6 / 143.7
-     - 119.1 / 56.6
-     - 11.6 / 16.0
-     - 8.8 / 56.6
+     - 9.3 / 114.5
+     - 22.4 / 4.3
+     - 0.4 / 139.9
+     - 118.9 / 59.9
+     - 0.4 / 4.3
+     - 9.3 / 59.9
    * - Fill and miss
-     - 19.9 / 209.7
-     - 29.5 / 14.4
-     - 222.0 / 350.5
-     - 130.1 / 60.9
-     - 29.5 / 14.4
-     - 19.9 / 60.9
+     - 38.6 / 221.4
+     - 46.0 / 21.5
+     - 235.0 / 367.8
+     - 126.9 / 58.2
+     - 46.0 / 21.5
+     - 38.6 / 58.2
    * - APB
-     - 1,989.9 / 2,209.9
-     - 53.8 / 22.0
-     - 2,230.5 / 2,346.6
-     - 138.9 / 67.1
-     - 53.8 / 22.0
-     - 138.9 / 67.1
+     - 1,994.0 / 2,214.9
+     - 54.3 / 23.2
+     - 2,235.3 / 2,343.9
+     - 137.4 / 66.1
+     - 54.3 / 23.2
+     - 137.4 / 66.1
 
-Slack is in ps. The worst traversal input is ``tu1_rsp_ready`` at SS and ``tu0_rsp_ready`` at FF, the worst
-traversal output at SS is ``tu1_rsp_node[687]``, and the worst fill input is ``fill_valid``. At SS the traversal
-units' clock has 11.6 ps of tolerance early and 8.8 ps late (top-88: 7.0 ps, on ``tu0_rsp_ready``, whose path into
-``rsp_valid`` now runs through a hold buffer in SLVT). Every other figure of the table equals top-88's.
+Slack is in ps. The worst traversal input is ``tu0_rsp_ready`` at SS and FF, the worst traversal output at SS is
+``tu1_rsp_node[756]``, the worst input hold at FF is ``tu1_req_index[6]``, and the worst fill input is
+``fill_valid``. At SS the traversal units' clock has 0.4 ps of tolerance early and 9.3 ps late (top-90: 11.6 and 8.8
+ps), and at FF 4.3 ps early.
 
 Resets
 ------
@@ -331,8 +332,8 @@ Every exception, with its reason:
        and holds it for the whole test, so that path never carries a change into an APB transfer.
 
 The partition's SDC has no exception in ``func``. It derates the SRAM's cell delays by 10% on each side, since the
-SRAM has a typical view only, and in ``shift`` it holds ``scan_en`` and ``test_mode`` at 1. The sign-off counts 17
-exceptions over 541 endpoints at the top (top-61) and 2 over none at the partition (bank-24), and finds a reason for
+SRAM has a typical view only, and in ``shift`` it holds ``scan_en`` and ``test_mode`` at 1. The sign-off counts 16
+exceptions over 802 endpoints at the top (top-95) and 2 over none at the partition (bank-33), and finds a reason for
 each.
 
 Sign-off
@@ -348,9 +349,16 @@ Sign-off
      - Verdict
      - What failed
    * - ``bvh_bank``
-     - bank-31
+     - bank-33
      - SIGNOFF OPEN
-     - only the die-area goal, which stands in the pending list; every figure equal to bank-29's
+     - only the die-area goal, which stands in the pending list; every layout figure equal to bank-29's
+   * - ``grunion_bvh``
+     - top-95
+     - SIGNOFF OPEN
+     - every failing item on the pending list: slew (165 pins, corridor spans), IR drop (5.53%), the partition's
+       verdict and the die-area goal; routing, LVS and DRC clean; setup +0.4 ps at SS in func and +54.5 ps in shift,
+       hold +2.9 ps, clock slew 38.9 ps at TT, port skew 45.8 ps; mutants 27 of 30; run with ``--record``, whose
+       figures stand in ``runs/signoff.csv``
    * - ``grunion_bvh``
      - top-90
      - SIGNOFF OPEN
@@ -533,12 +541,14 @@ counted.
 What is open
 ------------
 
-- The top's mutant draw, which met its bar in the last sign-off of top-90 (27 of 30) and missed it in an earlier
-  one of the same layout (25 of 30), since it depends on the proofs that set two mutants aside finishing in time.
-- The slew of the corridor spans (179 pins over 320 ps, top-90).
-- The top IR drop at the partitions' lumped terminals (5.14% VDD and 5.53% VSS, top-90 as in top-74), with each
-  partition's current spread over its supply straps not modelled; away from the terminals the worst cell drops
-  2.39% on VDD and 2.09% on VSS (top-88 and top-90), within 2.5%.
+- The top's mutant draw, which met its bar in top-95 (27 of 30) and missed it in one sign-off of top-90 (25 of 30),
+  since it depends on the proofs that set two mutants aside finishing in time.
+- The node outputs' setup at SS (0.4 ps) and the port skew (45.8 ps against 47.2 ps) in top-95, which leave the
+  traversal units' clock almost no tolerance early.
+- The slew of the corridor spans (165 pins over 320 ps, top-95).
+- The top IR drop at the partitions' lumped terminals (5.14% VDD and 5.53% VSS, top-95 as in top-74), with each
+  partition's current spread over its supply straps not modelled; away from the terminals the worst cell dropped
+  2.39% on VDD and 2.09% on VSS in top-88 and top-90, within 2.5% (not read again in top-95).
 - The partition's 54% utilization (46.4% built) and the die area that follows from it.
 - The SRAM's layout and its slow and fast timing, the via resistance in the handed-off parasitics, and a LEF and
   Liberty view of the whole block.

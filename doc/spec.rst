@@ -774,7 +774,8 @@ partition's 570 ps output delay, the same as for every other response bit (see t
 The extracted wires carry more than this estimate. In the final SPEF of run top-88 the span of bit 801 (launch and
 landing 212.8 um apart) carries 56.5 fF and 4.6 kohm in all, 3.9 kohm of it in its one long M7 segment, so the
 kit's extraction rules give at least 18 ohm a micron where the platform's figure is 12.5. Its landing's slew is
-538.9 ps at SS in the sign-off of top-90, and 179 landings are over the 320 ps limit (listed as open).
+538.9 ps at SS in the sign-off of top-90. In top-95 165 landings are over the 320 ps limit, the worst at 543.3 ps
+(listed as open).
 
 Response wiring at the foot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

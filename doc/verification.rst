@@ -155,8 +155,11 @@ both clocks.
        other port then misses five times, and each miss must be answered within 3,000 cycles. Both directions. Then
        ``P`` = 16 and 0, with one port's responses held off in bursts of up to 300 cycles while the other port's new
        treelets take victims in turn through all managed slots, so that every slot comes up as a victim while the
-       held port reads it.
-     - DR-6, R2-2, R2-6, the ``M - 1`` case
+       held port reads it. Last, with ``P`` = 0 and 32 treelets claimed in slot order, port 1 holds references with
+       ``rsp_ready`` low on six slots of one parity at a time (even slots, then odd slots, in three groups each)
+       while port 0 claims until the victim turn has passed every held slot. ``HITS``, ``MISSES`` and the fetch log
+       must show the references on the intended slots, and every held response must carry its own node.
+     - DR-6, R2-2, R2-6, the ``M - 1`` case, port 1's count on one slot read in place of its neighbour's
    * - apb
      - Reset values of every register, read and write of the staged registers, ``PSLVERR`` for unlisted addresses
        (including unaligned ones), ``P`` above 30, bad command values, a command while ``BUSY`` and core registers
@@ -164,17 +167,31 @@ both clocks.
        after hits behind a held response. ``ENABLE`` as 0, and an APB reset that keeps the applied configuration.
      - registers
    * - apb_reset
-     - An ``APPLY`` of a new ``P`` and base, with ``presetn`` asserted for 40 ns at 48 offsets 1 ns apart from the
-       start of the ``COMMAND`` write. The core must end with the old or the new values, never a mixture, and with the
-       new ones when the write completed. Requests run meanwhile on port 1. The outcome at each offset is printed.
-       After each reset the first access reads ``STATUS`` from the first ``pclk`` edge after the release.
-     - R2-5
+     - An ``APPLY`` with ``ENABLE``, ``P`` and the base each inverted against the applied values, with ``presetn``
+       asserted for 40 ns at 192 offsets 0.25 ns apart, from 0.15 to 47.9 ns after the start of the ``COMMAND``
+       write. The core must end with the old or the new values as a whole, never a mixture, and with the new ones
+       when the write completed. A reset asserted within two ``clk`` periods of the edge that samples the setup
+       phase must drop the command, since the core applies a capture only while its copy of ``presetn`` stays
+       inactive for three cycles after it (Specification, APB and the command path). Requests run meanwhile on port
+       1. The outcome at each offset is printed. After each reset the first access reads ``STATUS`` from the first
+       ``pclk`` edge after the release, and the staged registers must read their reset values.
+     - R2-5, the core's copy of ``presetn``
    * - protocol
      - The counterexamples of the note Slot protocol models, each in the order given there: DR-1 after a core reset
        and with one free slot, DR-2 on port 1 across the completion, DR-3 after a core reset and after ``FLUSH``,
        DR-5 with a change of ``P`` written over a parked ray, DR-6 and the victim guard with port 0 held from the
        reset, and the pinned refill followed by ``PRELOAD``.
      - counterexamples
+
+Every run also counts the wait states of each APB access (cycles with ``PSEL`` and ``PENABLE`` high and ``PREADY``
+low) and holds each class to the Interface note: 0 for registers marked APB, for unlisted addresses and for core
+register accesses that are refused in the ``pclk`` domain (core in reset, read-only register, bad ``COMMAND``
+value), and 4 for every access that crosses, ``COMMAND`` while ``BUSY`` included. Accesses cut by a reset, those
+within three ``pclk`` cycles of a core reset's assertion and core register or unlisted accesses within eight cycles
+of an APB reset's release are not judged. The resets run ends with a core register read at ``pclk`` edges 0 to 3
+after the release of ``rst_n`` over 20 release phases, and the apb_reset run with APB register reads and writes at
+edges 0 to 3 after the release of ``presetn`` over 8 phases, each held to the table of the first cycle of service.
+The apb run fails if any class goes unjudged.
 
 Every run ends with a drain: new requests stop, both ``rsp_ready`` go high, and every outstanding request must be
 answered. Most runs then compare ``HITS + MISSES`` with the requests accepted since the last core reset and
@@ -183,8 +200,15 @@ answered. Most runs then compare ``HITS + MISSES`` with the requests accepted si
 Results
 -------
 
-The results below come from ``signoff run signoff/grunion_bvh.toml --only lock,design,bench,coverage,mutants --out
-build/signoff/tb9_top -j 2`` with the bench of commit 1571437 on the frozen RTL of commit ee12ca9. ``signoff run
+The sign-off of run top-95 ran the twelve runs with the bench of commit 0ae28b9 on the RTL of commit 4177473 (the
+claim turn): every run passed, in 9.2 s of simulation together, with ``hit_nodes_per_cycle`` 1.746,
+``hit_nodes_per_cycle_fill`` 1.635 and ``hit_latency_cycles`` 8, lines 655 of 655 and branches 286 of 287, and the
+mutant draws caught 27 of 30 and 20 of 20 (survivors 4, 20 and 23). The fill figure moved from 1.661 when the APB
+master's drive moved off the clock edge, which changes the phase of the commands in the workload run, and the
+resets run now finishes the cut ``APPLY`` write with ``PSLVERR`` at offsets 0 to 14 ns. The table below and the
+mutant figures after it are those of the earlier results, which come from ``signoff run signoff/grunion_bvh.toml
+--only lock,design,bench,coverage,mutants --out build/signoff/tb9_top -j 2`` with the bench of commit 1571437 on the
+frozen RTL of commit ee12ca9. ``signoff run
 signoff/bvh_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/tb9_bank -j 2`` runs the same
 twelve runs for the partition, with all four copies tested through the top. Every run passed, and the twelve runs
 took 18.0 s of simulation together at the top and 26.0 s for the partition, against the 40 s allowed.
@@ -461,6 +485,16 @@ What is not covered
   rising edge of ``clk`` after the release, and an APB access started at the first ``pclk`` edge after the release
   of ``presetn`` answered with one wait state.
 - Scan shift, ``test_mode`` and four-state behaviour after reset are left to their own scripts.
+- The bench's APB master drove its outputs at the ``pclk`` edge from a task that the edge woke, and Verilator let
+  the slave's flops see them at that same edge, so every access had one wait state more than the Interface note
+  gives until the master was moved 0.1 ns after the edge. Figures measured before that change at the APB port
+  were off by one edge.
+- The resets run fails with seed 10 ("tu0_req_ready high during core reset") with this bench and with the bench
+  before the wait-state checks: its 1 ns core-reset sweep over the ``APPLY`` write can assert ``rst_n`` exactly on
+  a ``clk`` edge, where the bench's monitor races with the design. The sign-off's seed 7 does not reach that case.
+  Seeds 100 to 119 of all twelve runs pass.
+- A core register read at ``pclk`` edge 1 after an APB reset's release took 7 wait states (195 reads). The
+  Interface note gives no figure for it, and the bench records it without judging it.
 - A core reset is swept over an ``APPLY`` write only, not over ``PRELOAD`` or ``FLUSH`` writes. Whether the cut
   write finishes with ``PSLVERR`` is printed and not judged, because the Interface note fixes only the state that
   the reset leaves.
@@ -627,3 +661,13 @@ caught 20 of 20. In the same make every own check passed but the partition's uti
 FF, flat timing (flat-20, +0.5 ps at SS, hold +6.8 ps at SS and +4.0 ps at FF), the hold buffers (2,496 by the logs
 and in the database), the SLVT share, channels and pin sides, scan shift through all 16 chains of the top and both
 of the partition, and four-state (706 samples of 8 control outputs, none unknown).
+
+The draws after the claim turn (RTL of 4177473) are new ones. A clean-clone CI run of 664a54c caught 26 of 30 with
+mutant 24 (port 1's zero test of one slot reading its neighbour's count) among the survivors, and 19 of 20 in
+control with mutant 111 (the core's copy of ``presetn`` stuck live). Both are caught since 260cc9f by the stall and
+apb_reset runs (record 32). The make of run top-95 then caught 27 of 30 (mutants 11 and 18 proved equivalent and
+replaced, survivors 4, 20 and 23) and 20 of 20, and the clean-clone CI run of 7cf040a caught 27 of 30. In the same make
+every own check passed but the partition's utilization: the tap report at SS (95.3 ps of skew) and FF (69.7 ps),
+flat timing (flat-21: +1.1 ps at SS in func and +48.6 ps in shift, hold +6.8 ps at SS and +2.9 ps at FF), the hold
+buffers (2.4% of the cell area), the SLVT share (20.5% at the top), channels and pin sides, scan shift through all
+16 chains of the top and both of the partition, and four-state.

@@ -15,18 +15,18 @@ bvh_bank,synth_cells,5243
 bvh_bank,timed_endpoints,10486
 bvh_bank,wire_length_um,154403
 grunion_bvh,bench_hit_latency_cycles,8
-grunion_bvh,bench_hit_nodes_per_cycle,1.747
-grunion_bvh,bench_hit_nodes_per_cycle_fill,1.661
-grunion_bvh,cell_area_um2,7749.2
+grunion_bvh,bench_hit_nodes_per_cycle,1.746
+grunion_bvh,bench_hit_nodes_per_cycle_fill,1.635
+grunion_bvh,cell_area_um2,7758.08
 grunion_bvh,core_area_um2,113024
 grunion_bvh,die_area_um2,116470
-grunion_bvh,excepted_endpoints,541
-grunion_bvh,exceptions,17
-grunion_bvh,hold_slack_ns,0.003992
+grunion_bvh,excepted_endpoints,802
+grunion_bvh,exceptions,16
+grunion_bvh,hold_slack_ns,0.002866
 grunion_bvh,max_delays_ns,0.943
 grunion_bvh,period_ns,0.943
-grunion_bvh,power_mw,164.331
-grunion_bvh,setup_slack_ns,0.007229
-grunion_bvh,synth_cells,36875
-grunion_bvh,timed_endpoints,32876
-grunion_bvh,wire_length_um,1.11295e+06
+grunion_bvh,power_mw,164.43
+grunion_bvh,setup_slack_ns,0.000372
+grunion_bvh,synth_cells,36991
+grunion_bvh,timed_endpoints,39985
+grunion_bvh,wire_length_um,1.11366e+06
