@@ -8,15 +8,15 @@ that holds the request and response crossbar, the residency tables, the refill c
 
 ![Routed top level (run top-95)](runs/grunion_bvh_route_top95.png)
 
-The design is **not signed off**. Its latest full run is top-95 (record
-runs/grunion_bvh_32_claim_turn_top95.rst): the top laid out from synthesis with the spine's claim turn (RTL of
-4177473) and the test pins timed in shift (constraints of c208a71), on the partition of bank-33, with the swap
-stage of 7cf040a. Both sign-offs read SIGNOFF OPEN, with every failing item on the pending list: the top (25 groups passed)
-meets setup at every corner in both modes (+0.4 ps at SS on the node outputs), hold (+2.9 ps at FF), the clock
-checks, routing, DRC and LVS, and the partition (27 groups passed) is open on its die-area goal alone. The tap
-report, flat timing across both levels and every own check but the partition's utilization pass. What keeps the top open is the slew of the corridor spans (165 landings over 320 ps), the IR drop at
-the partitions' lumped terminals (5.14% and 5.53% against 2.5%), and the partition's 46.4% utilization with the die-area
-goals that follow from it.
+The design is **not signed off**. Its latest full run is top-95 (record runs/grunion_bvh_32_claim_turn_top95.rst):
+the top laid out from synthesis with the spine's claim turn (RTL of 4177473) and the swap stage of e7cf9c8, on the
+partition of bank-33, and signed off with the bench and constraints of 0ae28b9, which time the test pins in shift.
+Both sign-offs read SIGNOFF OPEN, with every failing item on the pending list: the top (25 groups passed) meets
+setup at every corner in both modes (+0.4 ps at SS on the node outputs), hold (+2.9 ps at FF), the clock checks,
+routing, DRC and LVS, and the partition (27 groups passed) is open on its die-area goal alone. The tap report, flat
+timing across both levels and every own check but the partition's utilization pass. What keeps the top open is the
+slew of the corridor spans (165 landings over 320 ps), the IR drop at the partitions' lumped terminals (5.14% and
+5.53% against 2.5%), and the partition's 46.4% utilization with the die-area goals that follow from it.
 
 The partition's RTL is frozen at ee12ca9. The spine's RTL changed once after that freeze, for the claim turn of the
 lookup (Specification, Lookup), which a traffic case of the bench showed to be needed: one port's stream of misses
@@ -27,8 +27,8 @@ top-95, and `make top-eco` stays outside the default flow as before.
 
 ## Targets and results
 
-Figures of the top are those of top-95 (sign-off of 7cf040a's layout with the bench of 7cf040a) unless a row names
-another run. The partition's layout is that of bank-32, rebuilt as bank-33 from the same files.
+Figures of the top are those of top-95 (the sign-off of e7cf9c8's layout with the bench and constraints of 0ae28b9)
+unless a row names another run. The partition's layout is that of bank-32, rebuilt as bank-33 from the same files.
 
 | Target | Specification | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
