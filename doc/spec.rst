@@ -961,6 +961,11 @@ The tree builder puts a tree's root buffer at the centre of its registers. For t
 axis among both ports' select multiplexers, where the router's last markers of runs top-80 and top-85 lay against
 the root's nets (in top-85 an M2 short). Each root buffer of a select tree therefore stands beside its tap buffer.
 
+After routing, the swap stage trims the tree on extracted wires by VT swaps of its buffers, which keep their
+footprint and wires. The taken flags' delay chain takes SLVT masters until the flags stand at most 20 ps after the
+response group, and while the tap report's skew at SS is over 95 ps the buffer that drives the latest register takes
+its SLVT master (run top-95: 100.1 to 95.3 ps).
+
 Hold between spine stations and mirrored partitions depends on the tap arrivals. It is closed on every
 partition-to-spine path at both corners with 5% OCV, and hold buffers stay under 10% of cell area.
 
