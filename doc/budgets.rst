@@ -231,11 +231,12 @@ budget, in ps:
      - 339.2
      - 90.2
 
-The reset's setup margin comes from ``bank_reset[0]`` to ``u_bank3`` (top-80: 183.0 ps, top-74: 150.0 ps, top-61: 242.8 ps). At the top
-``scan_en`` and ``test_mode`` are held low in ``func`` and switch only in ``shift``, at the shift rate. There the top
-times them from its pins through the spine, to the partitions' pins against their views in sign-off (run top-95)
-and to every scan flop and clock gate inside them in flat timing (run flat-21). The partition's own 400 ps budget for ``scan_en`` in ``func`` is for a scan
-enable that switches at the core period, which the top never drives, so the top does not check it.
+The reset's setup margin comes from ``bank_reset[0]`` to ``u_bank3`` (top-80: 183.0 ps, top-74: 150.0 ps, top-61:
+242.8 ps). At the top ``scan_en`` and ``test_mode`` are held low in ``func`` and switch only in ``shift``, at the
+shift rate. There the top times them from its pins through the spine, to the partitions' pins against their views in
+sign-off (run top-95) and to every scan flop and clock gate inside them in flat timing (run flat-21). The partition's
+own 400 ps budget for ``scan_en`` in ``func`` is for a scan enable that switches at the core period, which the top
+never drives, so the top does not check it.
 
 Flat timing of the release run (run flat-11) links both levels as netlists with their extracted parasitics and
 reports the worst path across the boundary in each direction:

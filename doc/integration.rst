@@ -209,12 +209,12 @@ top-95 on extraction:
      - 49.7
 
 Sign-off holds every port register within 5% of the period (47.2 ps) of the mean, and this passes in top-95 (45.8 ps;
-top-90: 31.6 ps) with the response registers balanced 30 ps after the spine's target on placement estimates and their taken flags 20 ps after those (in
-top-86 the flags came 41 ps after the response registers on extraction and stood 52.8 ps after the mean) (at 60 ps, in top-71, they stood up to 55.7 ps after
-the mean and the item failed; Specification, section Clock plan). The tap report on the extracted top
-(``build/grunion_bvh/reports/6_taps.rpt``) gives the same tree on the late edge, with the 5% derate: the mean over
-the spine's 6,904 flops is 432.9 ps at SS and 274.6 ps at FF, and the taps at the partitions' clock pins are at 183.2
-to 195.3 ps and 121.5 to 131.5 ps (top-95).
+top-90: 31.6 ps) with the response registers balanced 30 ps after the spine's target on placement estimates and their
+taken flags 20 ps after those (in top-86 the flags came 41 ps after the response registers on extraction and stood
+52.8 ps after the mean) (at 60 ps, in top-71, they stood up to 55.7 ps after the mean and the item failed;
+Specification, section Clock plan). The tap report on the extracted top (``build/grunion_bvh/reports/6_taps.rpt``)
+gives the same tree on the late edge, with the 5% derate: the mean over the spine's 6,904 flops is 432.9 ps at SS and
+274.6 ps at FF, and the taps at the partitions' clock pins are at 183.2 to 195.3 ps and 121.5 to 131.5 ps (top-95).
 
 A mismatch between the chip's arrival at a unit's flops and this mean moves the unit's edge against the budget
 picosecond for picosecond. A unit clock that arrives early by some time takes that time from setup at the block's
