@@ -271,9 +271,9 @@ phase of the pulse against both clocks.
 No order is required. Either reset may be asserted alone, at any time and in any phase of the other clock, or
 both together, and they may be released in either order. While a reset is asserted no port accepts a transfer.
 After ``rst_n`` is released both ``tuP_req_ready`` are high from ``clk`` edge 4. After ``presetn`` is released an
-APB access whose setup phase begins at ``pclk`` edge 2 or later has no wait states. The L1 is in the ``rst_n``
-domain and must drop every line that it still owes when ``rst_n`` is asserted. The testbench applies each reset at
-40 ns alone, together and in mid-traffic, at random phases of both clocks (the note Verification).
+access to an APB register whose setup phase begins at ``pclk`` edge 2 or later has no wait states. The L1 is in the
+``rst_n`` domain and must drop every line that it still owes when ``rst_n`` is asserted. The testbench applies each
+reset at 40 ns alone, together and in mid-traffic, at random phases of both clocks (the note Verification).
 
 Constraints by mode
 -------------------

@@ -52,8 +52,8 @@ A core reset (``rst_n``) alone:
 - drops every outstanding line request. The L1's side of the miss and fill ports is in the ``rst_n`` domain, so the L1
   must also drop every line that it still owes when ``rst_n`` is asserted;
 - makes every APB access to a core register finish with ``PSLVERR`` until the core is out of reset. An access that the
-  core completed before the assertion can still finish without ``PSLVERR`` up to three ``pclk`` cycles after it, and
-  the reset then undoes its effect;
+  core completed before the assertion can still finish without ``PSLVERR`` until the fourth rising ``pclk`` edge
+  after it, and the reset then undoes its effect;
 - leaves the APB registers (``CTRL``, ``PINNED``, ``NODE_BASE``) as they are.
 
 An APB reset (``presetn``) alone:
@@ -88,6 +88,10 @@ Counting the first rising edge of a clock after a reset's release as edge 1, the
      - APB registers (``ID``, ``CTRL``, ``PINNED``, ``NODE_BASE``)
      - An access whose setup phase begins at ``pclk`` edge 2 or later completes without wait states. One that begins
        earlier gets wait states until then, two when it begins before edge 1 and one when it begins at edge 1.
+   * - ``presetn``
+     - core registers (``COMMAND`` to ``REPLAYS``)
+     - An access whose setup phase begins at ``pclk`` edge 4 or later has the wait states given in APB registers.
+       One that begins at edge k below 4 waits 4 − k cycles more, whether it is served or refused.
 
 Both releases pass a two-stage reset synchronizer, so a release that falls close to a clock edge can take one edge
 more.
@@ -244,8 +248,9 @@ Residency as seen at the ports
 
 Node ``n`` belongs to treelet ``t = n[23:5]``, which holds 32 nodes. Treelets 0 to ``P - 1`` are pinned and the others
 are managed. A request for a node whose treelet is not resident parks inside the store and is answered once the treelet
-has been fetched. The TU sees only a longer latency. Every response carries the node's contents as the L1 returned them
-for the applied ``NODE_BASE``.
+has been fetched. The TU sees only a longer latency. The store's parameter ``PARK_ENTRIES`` (default 56, accepted
+from 32 to 56) sets the park table's size, and each port parks in its own half of ``PARK_ENTRIES`` / 2 entries.
+Every response carries the node's contents as the L1 returned them for the applied ``NODE_BASE``.
 
 A managed treelet can be evicted to make room for another one. It is never evicted while a request that has hit or
 parked on it is not yet answered. A request still waiting for its lookup holds no reference, so its treelet can be
@@ -313,11 +318,12 @@ APB registers
 APB follows AMBA 3 APB with ``PREADY`` and ``PSLVERR``. Addresses are byte addresses, and accesses are 32 bits wide.
 Registers marked "APB" live in the ``pclk`` domain and answer without wait states. Registers marked "core" live in the
 ``clk`` domain: the access is carried across by a request and acknowledge handshake and finishes with four wait
-states at the clock periods of Clocks and resets. A ``COMMAND`` write while ``BUSY`` is set crosses too. Accesses
-that fail on their own terms are refused in the ``pclk`` domain without wait states and with ``PSLVERR`` = 1, and
-change nothing: an access to a core register while the core is in reset (a read then returns 0), a write to a
-read-only register, a ``COMMAND`` write of a value other than 1 to 3, and an access to an address that is not
-listed (which reads 0).
+states at the clock periods of Clocks and resets, or five when its setup phase begins at the edge at which the
+previous core-register access finished. A ``COMMAND`` write while ``BUSY`` is set crosses too. Accesses that fail on
+their own terms are refused in the ``pclk`` domain without wait states and with ``PSLVERR`` = 1, and change
+nothing: an access to a core register while the core is in reset (a read then returns 0), a write to a read-only
+register, a ``COMMAND`` write of a value other than 1 to 3, and an access to an address that is not listed (which
+reads 0).
 
 .. list-table::
    :header-rows: 1
@@ -437,14 +443,16 @@ Where requests meet
      - The treelet is fetched once (one run of 20 line requests) and both requests are answered.
    * - Both ports miss different treelets in the same cycle
      - Both treelets are fetched. The ports take turns: the port whose miss waited at the last such meeting goes
-       first, and port 0 after a core reset. The other port's miss, and the requests behind it, wait two cycles.
-       Both requests are answered.
+       first, and port 0 after a core reset. The turn passes only at a meeting at which both misses could be
+       claimed. A miss that waits for its own park entry or hold limit leaves the turn where it was. The other
+       port's miss, and the requests behind it, wait two cycles. Both requests are answered.
    * - One port keeps missing new treelets while the other port misses
      - The ports still take turns, so a miss waits behind at most one treelet of the other port. Counted from the
        cycle in which a request is accepted while no earlier request of its port is waiting, at most five other
-       treelets start (their first line request transfers) before its own. This holds while fewer than 24 of the
-       port's requests wait for a treelet and its unanswered requests name fewer than ``M - 1`` managed treelets,
-       and while no command is taken and no ``PRELOAD`` is fetching.
+       treelets start (their first line request is offered on ``miss_valid``) before its own. This holds while fewer
+       than ``PARK_ENTRIES`` / 2 of the port's requests have parked and are not yet answered and its unanswered
+       requests name fewer than ``M - 1`` managed treelets, and while no command is taken and no ``PRELOAD`` is
+       fetching.
    * - A request reaches a treelet in the cycle in which its last beat is written
      - The request is answered with the new data.
    * - Woken, replayed and new requests of one port

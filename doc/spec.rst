@@ -311,10 +311,10 @@ room, which frees once for each treelet started, and by the victim, which is mis
 At each meeting in which both ports could take the freed room or the victim, the turn gives it to the port that
 lost the last meeting, so a miss waits behind at most one claim of the other port. Counted from the cycle in which
 a request is accepted while no earlier request of its port waits for its lookup, at most five other treelets start
-before its own: the four that the refill queue can hold by then and one more of the other port. This holds while
-the waiting port has a free entry in its half of the park table and is below its hold limit, and while no command
-is taken and no preload is fetched. The bench's pairs run checks the bound with each port streaming, and the turn
-order in seven meetings after two core resets.
+(offer their first line request on ``miss_valid``) before its own: the four that the refill queue can hold by then
+and one more of the other port. This holds while the waiting port has a free entry in its half of the park table
+and is below its hold limit, and while no command is taken and no preload is fetched. The bench's pairs run checks
+the bound with each port streaming, and the turn order in seven meetings after two core resets.
 
 Victim rule
 ~~~~~~~~~~~

@@ -493,8 +493,8 @@ What is not covered
   before the wait-state checks: its 1 ns core-reset sweep over the ``APPLY`` write can assert ``rst_n`` exactly on
   a ``clk`` edge, where the bench's monitor races with the design. The sign-off's seed 7 does not reach that case.
   Seeds 100 to 119 of all twelve runs pass.
-- A core register read at ``pclk`` edge 1 after an APB reset's release took 7 wait states (195 reads). The
-  Interface note gives no figure for it, and the bench records it without judging it.
+- A core register read at ``pclk`` edge 1 after an APB reset's release took 7 wait states (195 reads), as the
+  Interface note gives (Clocks and resets). The bench records it without judging it.
 - A core reset is swept over an ``APPLY`` write only, not over ``PRELOAD`` or ``FLUSH`` writes. Whether the cut
   write finishes with ``PSLVERR`` is printed and not judged, because the Interface note fixes only the state that
   the reset leaves.
