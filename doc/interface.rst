@@ -91,7 +91,8 @@ Counting the first rising edge of a clock after a reset's release as edge 1, the
    * - ``presetn``
      - core registers (``COMMAND`` to ``REPLAYS``)
      - An access whose setup phase begins at ``pclk`` edge 4 or later has the wait states given in APB registers.
-       One that begins at edge k below 4 waits 4 − k cycles more, whether it is served or refused.
+       One that begins at edge k below 4 waits 4 − k cycles more, unless it is a write to a read-only register or
+       a ``COMMAND`` value other than 1 to 3, which has the wait states of the APB registers' row above.
 
 Both releases pass a two-stage reset synchronizer, so a release that falls close to a clock edge can take one edge
 more.
@@ -318,8 +319,8 @@ APB registers
 APB follows AMBA 3 APB with ``PREADY`` and ``PSLVERR``. Addresses are byte addresses, and accesses are 32 bits wide.
 Registers marked "APB" live in the ``pclk`` domain and answer without wait states. Registers marked "core" live in the
 ``clk`` domain: the access is carried across by a request and acknowledge handshake and finishes with four wait
-states at the clock periods of Clocks and resets, or five when its setup phase begins at the edge at which the
-previous core-register access finished. A ``COMMAND`` write while ``BUSY`` is set crosses too. Accesses that fail on
+states at the clock periods of Clocks and resets, or five when its setup phase begins at the edge at which an
+access that crossed finished. A ``COMMAND`` write while ``BUSY`` is set crosses too. Accesses that fail on
 their own terms are refused in the ``pclk`` domain without wait states and with ``PSLVERR`` = 1, and change
 nothing: an access to a core register while the core is in reset (a read then returns 0), a write to a read-only
 register, a ``COMMAND`` write of a value other than 1 to 3, and an access to an address that is not listed (which
